@@ -1,0 +1,615 @@
+Iapetus-FBF specification
+=========================
+
+Iapetus-FBF forms 256 beams from a 16 x 16 antenna station by a two-stage
+spatial FFT. Sixteen identical tiles each run a 4 x 4 DFT on an interleaved
+4 x 4 sub-array, rotate the sixteen coarse sub-beams by a twiddle factor,
+exchange them all-to-all through the top, and run a second 4 x 4 DFT on what
+they receive. Each tile turns its sixteen fine beams into power and
+integrates them over a burst. The top drains the 256-power image onto a
+64-bit stream and holds the configuration ring.
+
+The block is one hard macro on ASAP7. The tile ``fbf_tile`` is hardened once
+and placed sixteen times under ``fbf_top``. Everything but the configuration
+ring runs on ``core_clk`` at 1.0 GHz. The ring runs on ``cfg_clk`` at 50 MHz,
+asynchronous to ``core_clk``. The station ASIC carries two instances, one for
+each polarization, so the latency below is frozen and must hold in the RTL
+and in every netlist.
+
+Arithmetic
+----------
+
+Antennas and tiles
+~~~~~~~~~~~~~~~~~~
+
+Antenna ``a = 16y + x`` (x, y in 0..15) gives the sample ``s[x, y]``, with a
+4-bit two's complement real part and a 4-bit two's complement imaginary part.
+Tile ``p = 4*py + px`` (px, py in 0..3) takes the antennas ``x = px + 4i``,
+``y = py + 4j`` (i, j in 0..3). Sub-beam ``k = 4*ky1 + kx1`` and fine beam
+``f = 4*ky2 + kx2`` (kx1, ky1, kx2, ky2 in 0..3) give the station beam
+
+    b = 16*ky + kx,  kx = kx1 + 4*kx2,  ky = ky1 + 4*ky2
+
+so ``b[1:0] = k[1:0]``, ``b[3:2] = f[1:0]``, ``b[5:4] = k[3:2]`` and
+``b[7:6] = f[3:2]``. Tile k integrates the sixteen beams with its own
+sub-beam index k. W4 stands for exp(-j2π/4), so multiplying by W4^n is a
+swap and negation of the parts: ``(a + jb) W4^1 = b - ja``,
+``W4^2 = -1``, ``W4^3 = j``.
+
+Data path
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - where
+     - operation
+     - width out (each part)
+   * - coarse rows
+     - tile p
+     - ``R_p[j][kx1] = Σ_i s[px+4i, py+4j] W4^(i*kx1)``
+     - 7 bits
+   * - coarse columns
+     - tile p
+     - ``Y_p[k] = Σ_j R_p[j][kx1] W4^(j*ky1)``
+     - 9 bits
+   * - rotation
+     - tile p
+     - ``Z_p[k] = round(Y_p[k] C[m] / 256)``, ``m = (px*kx1 + py*ky1) mod 16``
+     - 10 bits
+   * - exchange
+     - top
+     - tile k receives ``Z_p[k]`` from every tile p
+     - 20 bits a sub-beam
+   * - fine rows
+     - tile k
+     - ``Q[py][kx2] = Σ_px Z_p[k] W4^(px*kx2)``
+     - 12 bits
+   * - fine columns
+     - tile k
+     - ``X[f] = Σ_py Q[py][kx2] W4^(py*ky2)``
+     - 14 bits
+   * - power
+     - tile k
+     - ``v = sat8(round(X >> shift))`` for each part, ``P = v_re² + v_im²``
+     - 16 bits unsigned
+   * - integration
+     - tile k
+     - ``A[f] = Σ P`` over the spectra of the burst
+     - 28 bits unsigned
+
+The decomposition is exact apart from the rotation's rounding: with
+``C[m] = 256 exp(-j2πm/16)`` the fine beams equal the direct 2-D DFT
+``B[kx, ky] = Σ_xy s[x, y] exp(-j2π(x*kx + y*ky)/16)``. The reference model
+checks this identity with unrounded coefficients.
+
+Rules
+~~~~~
+
+* Every sum is exact. The widths above hold every input without overflow,
+  since ``|Y| <= 128``, ``|Z| <= 181`` and ``|X| <= 2896``.
+* ``C[m]`` is Q1.8 (sign, one integer bit, eight fraction bits), so ±1.0 is
+  exact. Each part of the complex product, ``ac - bd`` and ``ad + bc``, is
+  formed exactly and then rounded half up: ``(x + 128) >>> 8``.
+* The shift s is 3 bits (0 to 7). For s = 0 the value passes unchanged. For
+  s > 0 it is rounded half up, ``(x + 2^(s-1)) >>> s``. The result is then
+  saturated to [-128, 127].
+* The accumulator saturates at 2^28 - 1. A burst of 4,096 spectra reaches at
+  most 4096 x 32768 = 2^27, so saturation only shows on longer bursts.
+
+Twiddle coefficients
+~~~~~~~~~~~~~~~~~~~~
+
+``C[m] = round(256 cos(2πm/16)) + j round(-256 sin(2πm/16))``. None of the
+values lies on a rounding tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - re
+     - im
+     - m
+     - re
+     - im
+   * - 0
+     - 256
+     - 0
+     - 8
+     - -256
+     - 0
+   * - 1
+     - 237
+     - -98
+     - 9
+     - -237
+     - 98
+   * - 2
+     - 181
+     - -181
+     - 10
+     - -181
+     - 181
+   * - 3
+     - 98
+     - -237
+     - 11
+     - -98
+     - 237
+   * - 4
+     - 0
+     - -256
+     - 12
+     - 0
+     - 256
+   * - 5
+     - -98
+     - -237
+     - 13
+     - 98
+     - 237
+   * - 6
+     - -181
+     - -181
+     - 14
+     - 181
+     - 181
+   * - 7
+     - -237
+     - -98
+     - 15
+     - 237
+     - 98
+
+Input format
+------------
+
+A spectrum arrives as two beats. Beat 0 carries antenna rows y = 0..7 and
+beat 1 rows y = 8..15. In either beat ``in_data[8*(a mod 128) +: 8]`` holds
+``{im, re}`` of antenna a, with re in the low nibble. Each tile therefore
+receives rows j = 0, 1 in beat 0 and j = 2, 3 in beat 1, and each bit of
+``in_data`` belongs to one tile in both beats.
+
+At the tile, ``sample_data[8*e +: 8]`` with ``e = 4*jb + i`` (jb in 0..1, i in
+0..3) holds antenna ``x = px + 4i``, ``y = py + 4*(jb + 2*beat)``. The top
+wires ``sample_data`` of tile p to ``in_data[8*(16*(py + 4*jb) + px + 4i) +: 8]``.
+
+Sizing parameter
+----------------
+
+``LANES`` is the number of sub-beams a tile processes each cycle. It is a
+package parameter, fixed at 8, so a spectrum takes ``P = 16/LANES = 2``
+phases. The RTL stops at elaboration for any other value, because only
+``LANES = 8`` has a schedule in this specification. ``LANES = 4`` would need
+a four-phase schedule, two fewer pipeline stages to keep the latency within
+21 cycles, and a new review.
+
+Pipeline and latency
+--------------------
+
+Each row of the table is one register stage. Cycle n is the cycle in which
+beat 0 of a spectrum is on the ports, and beat 1 follows in cycle n + 1. A
+value is "in" a register in the cycle after the clock edge that loads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - level
+     - register
+     - beat 0 or phase 0 in it at
+   * - 1
+     - top
+     - input register at the west edge
+     - n+1 (beat 1 at n+2)
+   * - 2
+     - tile
+     - sample register
+     - n+2 (beat 1 at n+3)
+   * - 3
+     - tile
+     - coarse row stage, two banks
+     - n+3 (beat 1 rows at n+4)
+   * - 4
+     - tile
+     - coarse column stage
+     - n+5 (phase 1 at n+6)
+   * - 5, 6, 7
+     - tile
+     - rotator (partial products, compression, round), stage 7 drives ``xout_data``
+     - n+8
+   * - 8, 9, 10
+     - top
+     - exchange source, middle with the phase multiplexer, destination
+     - n+9, n+10, n+11
+   * - 11
+     - tile
+     - ``xin_data`` register
+     - n+12 (phase 1 at n+13)
+   * - 12
+     - tile
+     - fine row stage, two banks
+     - n+13 (phase 1 rows at n+14)
+   * - 13
+     - tile
+     - fine column stage
+     - n+15 (phase 1 at n+16)
+   * - 14
+     - tile
+     - shift, round and saturate
+     - n+16 (phase 1 at n+17)
+   * - 15
+     - tile
+     - square and sum
+     - n+17 (phase 1 at n+18)
+   * - 16
+     - tile
+     - accumulator, and the drain register at burst end
+     - n+18 (phase 1 at n+19)
+
+The latency L is **19 cycles**: a spectrum whose beat 0 is on the ports in
+cycle n has been added into all 256 accumulators by cycle n + 19. The two
+spare cycles against the limit of 21 are not spent.
+
+From stage 4 on, every stage is timed from beat 1. Valid gaps between or
+within spectra only delay the spectrum as a whole, and the column stages
+start one cycle after beat 1's rows are in. Both the coarse and the fine
+row stages hold two banks of 16 values, written in turn by spectrum parity,
+because a column stage reads one spectrum for two cycles while the next
+spectrum's rows arrive.
+
+Phase φ is 0 in the first and 1 in the second cycle that a spectrum spends
+in a column stage. The fine column stage sends beams ``f = 8φ + l`` on lane l.
+
+The image of a burst appears on ``out_data`` exactly 19 cycles after its
+``in_eob`` beat. If ``in_eob`` is on the ports in cycle t, ``out_valid`` is
+high in cycles t + 19 to t + 274 and low in t + 18 and t + 275, unless a
+reset intervenes.
+
+Exchange schedule
+-----------------
+
+In phase φ tile p sends the sub-beams k with ``k[3] = p[3] XOR φ``, sub-beam
+k on output lane ``k[2:0]``. Lane l of ``xout_data`` is bits
+``[20*l +: 20]``, holding ``{im, re}`` with re in the low 10 bits. In phase φ
+tile k receives on input lane q the sub-beam from tile
+``p = 8*(k[3] XOR φ) + q``. Every tile sends and receives exactly 8
+sub-beams a cycle.
+
+The top holds three register stages for every pair: a source stage of 2,560
+bits, a middle stage of 2,560 bits behind a 2:1 multiplexer, and a
+destination stage of 2,560 bits. The multiplexer of destination tile k, lane
+q selects source tile q when ``φ = k[3]`` and source tile ``8 + q`` otherwise,
+in both cases the source lane ``k[2:0]``. The two sources always sit in one
+column, two rows apart. The phase select comes from the top's copy of the
+control pipeline that feeds the tiles their markers, so no phase travels
+with the data.
+
+Bursts
+------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+The channelizer delivers a channel as a burst of 256 to 4,096 consecutive
+spectra, with no backpressure. ``in_valid`` marks a beat. ``in_sob`` on a
+beat marks beat 0 of the burst's first spectrum, and ``in_eob`` marks beat 1
+of its last spectrum. ``in_channel`` is read on the ``in_sob`` beat. The
+block is either closed or has one burst open.
+
+* An accepted ``in_sob`` beat opens a burst. It takes that beat as beat 0,
+  stores the channel, moves the shift setting from the shadow to the active
+  register, and clears the spectrum count.
+* While a burst is open, beats alternate between beat 0 and beat 1. Each beat
+  1 completes a spectrum and increments the count, which saturates at 8,191.
+* ``in_eob`` on beat 1 of an open burst closes it. With a count of 256 or
+  more, including this spectrum, the tiles dump their accumulators and the
+  image drains 19 cycles later. With a smaller count the burst is discarded.
+* Each tile samples ``beam_shift`` on its own ``sample_sob`` beat and carries
+  it down its control pipeline, so every spectrum of a burst is shifted by
+  the setting that was active at its start.
+
+Violations and their outcome
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - beat while closed (no open burst)
+     - discarded, no count
+   * - ``in_sob`` while a burst is open
+     - the open burst is discarded and the ``in_sob`` beat opens a new one as beat 0, even where beat 1 was due
+   * - ``in_sob`` before the setting is loaded after a reset
+     - ignored, the open burst (if any) is discarded, and the block stays closed until an accepted ``in_sob``
+   * - ``in_eob`` on beat 0
+     - ignored, the burst continues
+   * - ``in_sob`` and ``in_eob`` on one beat
+     - ``in_sob`` acts and ``in_eob`` is ignored, since that beat is a beat 0
+   * - ``in_sob`` or ``in_eob`` with ``in_valid`` low
+     - ignored
+   * - burst shorter than 256 spectra
+     - discarded at its ``in_eob``, no image and no dump
+   * - burst longer than 4,096 spectra
+     - drained as usual, accumulators saturate at 2^28 - 1, the count at 8,191
+   * - valid gaps between or within spectra
+     - no effect on the result, the output timing follows the ``in_eob`` beat
+   * - burst that ends while the previous image drains
+     - cannot occur: an image drains in 256 cycles, and the shortest burst that gives an image takes 512
+   * - ring update that meets ``in_sob``
+     - the shift in the shadow register in the ``in_sob`` cycle applies, so the burst takes either the old or the new setting, and its image is tagged with the one it took
+
+Each discarded burst and each ignored ``in_sob`` adds one to the discard
+count in the status word.
+
+Output stream
+-------------
+
+The image drains as 256 consecutive words with ``out_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:0
+     - accumulated power ``A[f]`` of the beam
+   * - 35:28
+     - beam b
+   * - 45:36
+     - channel, as read on the burst's ``in_sob`` beat
+   * - 46
+     - first word of the image
+   * - 47
+     - last word of the image
+   * - 50:48
+     - shift applied to the burst
+   * - 63:51
+     - spectra in the burst, saturated at 8,191
+
+Word w (0 to 255) carries tile row ``r = w[7:6]``, tile column
+``c = 3 - w[5:4]`` and fine beam ``f = w[3:0]`` of tile ``k = 4r + c``. Each
+tile row forms one drain chain of 64 words from west to east, ending at the
+east edge, and the rows drain in turn from row 0. ``out_data`` holds its
+last word and ``out_valid`` is low between images.
+
+Configuration ring
+------------------
+
+The ring is a 20-bit shift register on ``cfg_clk``, daisy-chained with the
+station's other blocks through ``ring_in`` and ``ring_out``. Bit 0 is next
+to ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_en``
+     - cycle
+     - action
+   * - 1
+     - any
+     - shift: ``ring[19:0] <= {ring_in, ring[19:1]}``, ``ring_out`` is ``ring[0]``
+   * - 0
+     - first cycle after a shift
+     - update: the setting takes ``ring[2:0]``, the ring holds
+   * - 0
+     - otherwise
+     - capture: the ring loads the register's read value
+
+A host reads and writes in one pass of 20 shifts. The bits it shifts in
+first end in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - name
+     - access
+     - reset
+     - meaning
+   * - 2:0
+     - shift
+     - read, write
+     - 0
+     - beam power shift s
+   * - 3
+     - loaded
+     - read
+     - 0
+     - the core holds the current setting and accepts bursts
+   * - 11:4
+     - images
+     - read
+     - 0
+     - images started since the core reset, modulo 256
+   * - 19:12
+     - discards
+     - read
+     - 0
+     - discarded bursts and ignored ``in_sob`` beats since the core reset, modulo 256
+
+The read-only fields are a few ``cfg_clk`` cycles
+old when read. A write to a read-only field has no effect.
+
+Setting crossing
+~~~~~~~~~~~~~~~~
+
+The setting crosses to ``core_clk`` as held data under a four-phase
+request and acknowledge handshake, each level through a two-flop
+synchronizer. The ring side starts a transfer when it is idle (request low
+and synchronized acknowledge low) and either the setting is newer than the
+last one sent or the synchronized ``loaded`` flag is low. It loads the hold
+register at the start of a transfer and keeps it until the next, so the data
+is stable whenever the core can see the request high. The core copies the
+hold register into its shadow register when it sees the request rise, sets
+``loaded`` and raises the acknowledge.
+
+``loaded`` is cleared by the core reset, and while the synchronized
+``cfg_ready`` flag is low, which the ring side holds low in its own reset.
+The core accepts no ``in_sob`` while ``loaded`` is low. So after a reset of
+either domain the ring sends its current setting again, and the setting that
+the core applies always equals the one read back. The first burst after a
+reset is accepted once the transfer lands, about four ``cfg_clk`` cycles
+after both domains are out of reset.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The status word (images and discards, 16 bits) crosses the other way with
+the same handshake. The ``loaded`` bit reaches the ring through its own
+synchronizer. The core loads its hold register only when its request and
+synchronized acknowledge are both low, and keeps it until the next load, so
+the ring side reads the word whole.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty setup, hold
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps, 8 ps
+   * - ``cfg_clk``
+     - 20 ns
+     - 10 ns
+     - 600 ps, 8 ps
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each is
+synchronized in its own domain by two plain flip-flops, so assertion and
+release both take effect on clock edges, and every register uses the
+synchronous result. Every flip-flop therefore has a scan equivalent.
+
+The core reset then passes a pipeline of **D = 2** register stages before it
+reaches any ``core_clk`` register of either level. The first stage sits in
+the top, one copy for each tile and for each top unit. The second stage sits
+inside each tile and each top unit. Every ``core_clk`` register of both
+levels thus leaves reset on the same edge.
+
+Let edge E0 be the first rising edge of ``core_clk`` at which the
+synchronizer samples ``core_rst_n`` high. Every core register takes its reset
+value at each edge up to E0 + 3 and runs from edge E0 + 4, so a beat on the
+ports at edge E0 + 4 is the first that the input stage registers. Assertion
+takes the same path: with ``core_rst_n`` first sampled low at edge A0, the
+core runs normally up to edge A0 + 3. The ``cfg_clk`` registers use the
+synchronizer's output directly, one cycle after its second stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+     - minimum length
+   * - core alone
+     - clears every control register of both levels: burst state, counts, control pipelines, drain, ``out_valid``, the shadow and active shift, ``loaded`` and both core-side handshakes. Data registers keep their contents and are never read before they are written. An image that is draining is cut off, and bursts in flight give no image. The ring keeps its setting and sends it again.
+     - 128 ``core_clk`` cycles, and never less than four ``cfg_clk`` periods
+   * - cfg alone
+     - resets the ring, the setting (to 0) and both ring-side handshakes. The core clears ``loaded`` and ignores ``in_sob`` until the reset value of the setting lands. A burst already open keeps its shift and drains.
+     - 4 ``cfg_clk`` cycles
+   * - both
+     - as both rows above. The first burst is accepted once the setting lands after both are released.
+     - as the longer of the two
+
+The core minimum covers the synchronizer, the pipeline D and four
+``cfg_clk`` periods, in which the ring side sees the core's requests fall
+and drops its acknowledges. A handshake that a reset cuts is abandoned:
+the side that was reset starts again from idle, and the other side finishes
+its four phases against the reset levels. No partial word is ever captured.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. Shift is scan shift at 100 MHz on both
+clocks, with ``scan_en`` at 1 and every clock gate forced on through its test
+enable. In shift mode ``in_valid`` and ``ring_en`` are held at 0, and the
+scan ports and ``ring_out`` carry the tester's budgets of 2 ns in and out.
+Each tile has four scan chains. The top builds sixteen ``core_clk`` chains
+through its own flip-flops and the 64 tile chains, and one ``cfg_clk``
+chain. Scan ports stand in the RTL with their outputs tied low, and the flow
+replaces and stitches the flip-flops.
+
+Floorplan and budgets
+---------------------
+
+Tile
+~~~~
+
+The tile is square and is sized for 58% final utilization. Its side is
+``sqrt(A_scan x g / 0.58)``, where ``A_scan`` is the scan netlist's cell
+area and g = 1.2 allows for the clock tree and repair growth (1.16 to 1.24
+seen). Signal routing and power stay on M1 to M5. The grid is M1 and M2
+rails under M5 straps, and the M5 straps are the tile's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``sample_valid``, ``sample_sob``, ``sample_eob``, ``sample_data``, ``drain_in``
+   * - east
+     - M4
+     - ``drain_shift``, ``drain_out``
+   * - north
+     - M5
+     - ``xout_data``
+   * - south
+     - M5
+     - ``xin_data``, ``core_clk`` at the centre, ``core_rst_n``, ``beam_shift``, ``tile_pos``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The first half of the pipeline runs from the west pins towards the north
+pins, the second from the south pins towards the east pins.
+
+Top
+~~~
+
+The top is near-square. Sixteen tiles, all R0, stand in a 4 x 4 array with
+12 um channels and a 15 um ring, so a 91 um tile gives
+``4 x 91 + 3 x 12 + 2 x 15 = 430`` um a side. Row r and column c hold tile
+``4r + c``, with row 0 at the south and column 0 at the west. The input
+registers stand along the west edge, with the west pins ordered by tile row,
+and ``in_data`` crosses the array on M6. The exchange source stage stands in
+the channel north of each tile row and the destination stage in the channel
+south of it. Exchange wires run over the tiles on M6 and M7. The output
+register stands at the east edge. M8 and M9 carry power only. The chip
+feeds the block from 16 um bumps on a 50 um grid for each rail.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - plan
+   * - clock insertion, port to any tile flip-flop, SS
+     - 595 ps
+     - 250 ps top to tile pin and 260 ps tile pin to flip-flop, nominal. With the 5% late derate and 25 ps of port driver that is 561 ps.
+   * - skew over the flip-flops of both levels
+     - 100 ps
+     - 40 ps in a tile, 30 ps between tile pins, the top's flip-flops within the rest
+   * - static IR drop
+     - 3% each rail
+     - 2.5% top and 0.5% tile, added per rail
+   * - SLVT share of cells
+     - 35%
+     - LVT first, SLVT only where repair needs it
+   * - register fanout in the routed netlists
+     - 24 sinks
+     - ``set_max_fanout 24`` in every SDC
+   * - latency
+     - 21 cycles
+     - 19
