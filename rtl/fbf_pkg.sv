@@ -77,4 +77,9 @@ package fbf_pkg;
     endcase
   endfunction
 
+  // TOP
+  localparam int ROWS = 4;                  // tile rows, one drain chain each
+  localparam int IN_DATA_W = 1024;
+  localparam int TALLY_W = 8;               // images and discards in the status word
+
 endpackage
