@@ -1,0 +1,84 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD ?= build/flow
+THREADS ?= 8
+CPUS ?= 0-7
+
+export THREADS
+export LIBERTY_DIR := $(abspath $(BUILD))/liberty
+
+OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS)
+YOSYS = taskset -c $(CPUS) yosys -q -c
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+.PHONY: all tile top ci-flow check-floorplan-fails clean-flow
+.DELETE_ON_ERROR:
+
+all: tile top
+
+# LIBERTY
+# ABC and the timing-model writer read plain text, so the platform's compressed views are expanded at run time.
+$(LIBERTY_DIR)/.expanded:
+	mkdir -p $(LIBERTY_DIR)
+	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_{SS,TT,FF}_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) gzip -dc $$file > $(LIBERTY_DIR)/$$name ;; *) cp $$file $(LIBERTY_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+# FBF_TILE
+TILE := $(BUILD)/fbf_tile
+TILE_RTL ?= $(call rtl_files,fbf_tile)
+TILE_SDC := constraints/fbf_tile.func.sdc constraints/fbf_tile.shift.sdc
+
+$(TILE)/synth.v: $(TILE_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/fbf_tile/setup.tcl $(LIBERTY_DIR)/.expanded
+	mkdir -p $(TILE)/logs
+	LEVEL=fbf_tile OUT_DIR=$(TILE) RTL_FILES="$(TILE_RTL)" $(YOSYS) flow/lib/synth.tcl 2>&1 | tee $(TILE)/logs/1_synth.log
+
+$(TILE)/scan.odb: $(TILE)/synth.v flow/lib/scan.tcl
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/scan.tcl 2>&1 | tee $(TILE)/logs/2_scan.log
+
+$(TILE)/floorplan.odb: $(TILE)/scan.odb flow/fbf_tile/floorplan.tcl flow/lib/pins.tcl
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/fbf_tile/floorplan.tcl 2>&1 | tee $(TILE)/logs/3_floorplan.log
+
+$(TILE)/global.odb: $(TILE)/floorplan.odb flow/lib/global_place.tcl flow/lib/scan_chains.tcl $(TILE_SDC)
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(TILE)/logs/4_global.log
+
+$(TILE)/place.odb: $(TILE)/global.odb flow/lib/place.tcl flow/fbf_tile/clock.tcl flow/fbf_tile/eco.tcl
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
+
+$(TILE)/abstract/.written: $(TILE)/place.odb flow/lib/abstract.tcl
+	mkdir -p $(TILE)/abstract
+	for corner in SS TT FF; do \
+	  LEVEL=fbf_tile OUT_DIR=$(TILE) CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TILE)/logs/6_abstract_$$corner.log || exit 1; \
+	done
+	touch $@
+
+.PHONY: fbf_tile-synth fbf_tile-scan fbf_tile-floorplan fbf_tile-global fbf_tile-place fbf_tile-abstract
+fbf_tile-synth: $(TILE)/synth.v
+fbf_tile-scan: $(TILE)/scan.odb
+fbf_tile-floorplan: $(TILE)/floorplan.odb
+fbf_tile-global: $(TILE)/global.odb
+fbf_tile-place: $(TILE)/place.odb
+fbf_tile-abstract: $(TILE)/abstract/.written
+tile: fbf_tile-abstract
+
+# CONTINUOUS INTEGRATION
+# The tile through global placement, its constraints, macros and supplies, and its floorplan and scan targets.
+ci-flow: $(TILE)/global.odb check-floorplan-fails
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log
+
+# The check must reject a copy of the tile settings with a west pin moved to the north edge.
+check-floorplan-fails: $(TILE)/global.odb
+	if LEVEL=fbf_tile OUT_DIR=$(TILE) SETTINGS=tests/cases/fbf_tile_pin_wrong_side.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(TILE)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a pin on the wrong side"; exit 1; \
+	fi
+	grep -q "CHECK FAIL" $(TILE)/logs/check_floorplan_bad.log
+	grep "CHECK FAIL" $(TILE)/logs/check_floorplan_bad.log
+
+clean-flow:
+	rm -rf $(BUILD)/fbf_tile $(BUILD)/fbf_top

@@ -1,0 +1,91 @@
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+# Technology, cells and macro views. Liberty is read for one corner only, since a session with several corners mixes
+# their clock-to-output figures in a written timing model.
+proc read_platform {corner {vts {LVT SLVT}}} {
+  global tech_lef macro_lefs macro_liberty
+  suppress_message STA 1212
+  suppress_message PPL 70
+  read_lef $tech_lef
+  foreach vt $vts {
+    read_lef [cell_lef $vt]
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach vt $vts {
+    foreach lib [glob $::env(LIBERTY_DIR)/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib] {
+      read_liberty $lib
+    }
+  }
+  if {[dict exists $macro_liberty $corner]} {
+    foreach lib [dict get $macro_liberty $corner] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc load_stage {name corner} {
+  global out_dir
+  read_platform $corner
+  read_db $out_dir/$name.odb
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb
+}
+
+# Every name in a constraint file must match. OpenSTA only warns about a name that matches nothing, so the warnings of
+# the read are collected and turned into an error.
+proc read_constraints {file} {
+  utl::teeStringBegin
+  set failed [catch {source $file} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "reading $file: $message"
+  }
+  set misses [regexp -all -inline -line {^.*(STA-036[0-9]|STA-047[0-9]).*$} $text]
+  if {[llength $misses]} {
+    error "constraints in $file match nothing:\n[join $misses \n]"
+  }
+}
+
+proc set_platform_rc {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+# Cell count, area and Vt share, one line each, into the stage's report
+proc report_cells {handle} {
+  set count 0
+  set area 0.0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr count
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts $handle [format "cells %d" $count]
+  puts $handle [format "cell_area_um2 %.1f" $area]
+  puts $handle [format "slvt_share %.3f" [expr {$count ? double($slvt) / $count : 0.0}]]
+  return [list $count $area $slvt]
+}
+
+proc worst_slack_ps {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+proc total_negative_slack_ps {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}

@@ -1,0 +1,68 @@
+yosys -import
+source flow/lib/platform.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+set out_dir $::env(OUT_DIR)
+set liberty_dir $::env(LIBERTY_DIR)
+set synth_libs [lsort [glob $liberty_dir/*_LVT_SS_*.lib]]
+
+# READ
+foreach lib $synth_libs {
+  read_liberty -lib $lib
+}
+if {[dict exists $macro_liberty SS]} {
+  foreach lib [dict get $macro_liberty SS] {
+    read_liberty -lib $lib
+  }
+}
+read_slang {*}$::env(RTL_FILES) --top $design_name
+hierarchy -check -top $design_name
+foreach macro $macro_names {
+  blackbox $macro
+}
+hierarchy -check -top $design_name
+
+# COARSE
+proc_clean
+yosys proc
+
+# Every register keeps its own cell until mapping. Registers cloned on purpose look equal to opt_merge, which would
+# fold them back into one driver and undo the fanout split.
+setattr -set keep 1 t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$adff t:\$adffe t:\$aldff t:\$dffsr
+if {$flatten} {
+  flatten
+}
+synth -top $design_name -run coarse:fine
+synth -top $design_name -run fine:check
+setattr -set keep 1 t:\$_DFF_*
+opt_clean
+
+# Registers are named after the nets that they drive, so that scan, equivalence and the crossing
+# checks find them by their RTL names.
+splitnets
+yosys rename -wire t:\$_DFF_*
+
+# MAPPING
+dfflibmap -liberty [glob $liberty_dir/*_SEQ_LVT_SS_*.lib] {*}[join [lmap cell $dont_use_cells {list -dont_use $cell}]]
+opt -purge
+
+set constraints $out_dir/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell [lindex $buffer_cell 0]"
+puts $handle "set_load 3.898"
+close $handle
+abc -D $abc_delay_ps -constr $constraints {*}[join [lmap lib $synth_libs {list -liberty $lib}]] \
+  {*}[join [lmap cell $dont_use_cells {list -dont_use $cell}]]
+
+setattr -unset keep t:*DFF*
+opt_clean -purge
+
+# CLEANUP
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+setundef -zero
+insbuf -buf {*}$buffer_cell
+opt_clean -purge
+check -assert
+
+tee -o $out_dir/synth_stat.txt stat {*}[join [lmap lib $synth_libs {list -liberty $lib}]]
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v
