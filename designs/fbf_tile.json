@@ -26,8 +26,10 @@
       "rtl/image_drain.sv",
       "rtl/config_ring.sv",
       "rtl/fbf_top.sv",
+      "tb/fbf_bench_pkg.sv",
       "tb/fbf_top_tb.sv"
     ],
+    "timescale": "1ns/1ps",
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": ["+test=workload"]
   },

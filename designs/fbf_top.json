@@ -27,11 +27,25 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "fbf_top_tb",
-    "files": ["tb/fbf_top_tb.sv"],
+    "files": ["tb/fbf_bench_pkg.sv", "tb/fbf_top_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/model_stimulus.hex", "tests/cases/model_expected.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=model",
+      "+test=random +seed=3",
+      "+test=lengths",
+      "+test=extremes",
+      "+test=ring",
+      "+test=violations",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both +seed=5",
+      "+test=drain"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fbf_model.py",
