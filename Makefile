@@ -66,6 +66,39 @@ fbf_tile-place: $(TILE)/place.odb
 fbf_tile-abstract: $(TILE)/abstract/.written
 tile: fbf_tile-abstract
 
+# FBF_TOP
+TOP := $(BUILD)/fbf_top
+TOP_RTL ?= $(call rtl_files,fbf_top)
+TOP_SDC := constraints/fbf_top.func.sdc constraints/fbf_top.shift.sdc
+TILE_VIEWS := $(TILE)/abstract
+TOP_ENV = LEVEL=fbf_top OUT_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS)
+
+$(TOP)/synth.v: $(TOP_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/fbf_top/setup.tcl $(LIBERTY_DIR)/.expanded
+	mkdir -p $(TOP)/logs
+	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) flow/lib/synth.tcl 2>&1 | tee $(TOP)/logs/1_synth.log
+
+$(TOP)/scan.odb: $(TOP)/synth.v $(TILE_VIEWS)/.written flow/lib/scan.tcl
+	$(TOP_ENV) $(OPENROAD) flow/lib/scan.tcl 2>&1 | tee $(TOP)/logs/2_scan.log
+
+$(TOP)/floorplan.odb: $(TOP)/scan.odb flow/fbf_top/floorplan.tcl flow/lib/pins.tcl
+	$(TOP_ENV) $(OPENROAD) flow/fbf_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/3_floorplan.log
+
+$(TOP)/global.odb: $(TOP)/floorplan.odb flow/lib/global_place.tcl flow/lib/scan_chains.tcl $(TOP_SDC)
+	$(TOP_ENV) $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(TOP)/logs/4_global.log
+
+$(TOP)/place.odb: $(TOP)/global.odb flow/lib/place.tcl flow/fbf_top/clock.tcl flow/fbf_top/eco.tcl
+	$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log
+
+.PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check
+fbf_top-synth: $(TOP)/synth.v
+fbf_top-scan: $(TOP)/scan.odb
+fbf_top-floorplan: $(TOP)/floorplan.odb
+fbf_top-global: $(TOP)/global.odb
+fbf_top-place: $(TOP)/place.odb
+fbf_top-check: $(TOP)/place.odb
+	$(TOP_ENV) ODB=$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
+top: fbf_top-place fbf_top-check
+
 # CONTINUOUS INTEGRATION
 # The tile through global placement, its constraints, macros and supplies, and its floorplan and scan targets.
 ci-flow: $(TILE)/global.odb check-floorplan-fails

@@ -183,7 +183,7 @@ if {$level eq "fbf_top"} {
   set tiles {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fbf_tile"} {
-      if {![regexp {\[(\d+)\]} [$inst getName] -> index]} {
+      if {![regexp {\[(\d+)} [$inst getName] -> index]} {
         check "tiles: index of [$inst getName]" 0 "no index in the name"
         continue
       }
@@ -208,8 +208,8 @@ if {$level eq "fbf_top"} {
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
         set box [[dict get $tiles [expr {4 * $row + $column}]] getBBox]
-        set x [expr {[um [$box xMin]] - [um [$core xMin]]}]
-        set y [expr {[um [$box yMin]] - [um [$core yMin]]}]
+        set x [expr {[um [$box xMin]] - [um [$die xMin]]}]
+        set y [expr {[um [$box yMin]] - [um [$die yMin]]}]
         set want_x [expr {$ring + $column * ($width + $channel)}]
         set want_y [expr {$ring + $row * ($height + $channel)}]
         if {abs($x - $want_x) > 0.5 || abs($y - $want_y) > 0.5} {
@@ -218,7 +218,7 @@ if {$level eq "fbf_top"} {
       }
     }
   }
-  check "tiles: 4x4 array, ${channel} um channels, ${ring} um ring" {![llength $pitch_errors]} [join $pitch_errors "; "]
+  check "tiles: 4x4 array, [dict get $tile_array channel] um channels, [dict get $tile_array ring] um ring" {![llength $pitch_errors]} [join $pitch_errors "; "]
   check "outline: near-square" {abs([$die dx] - [$die dy]) <= 0.05 * [$die dx]} "[um [$die dx]] x [um [$die dy]] um"
 }
 

@@ -39,6 +39,7 @@ set pin_groups {
 
 # PLACEMENT
 set place_density 0.62
+set legalize_displacement {500 100}
 set max_fanout 24
 set slvt_share_limit 0.35
 

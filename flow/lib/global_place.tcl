@@ -2,7 +2,7 @@ source flow/lib/openroad.tcl
 source flow/lib/scan_chains.tcl
 
 load_stage floorplan SS
-read_constraints $sdc_func
+read_flow_constraints
 set_platform_rc
 source flow/$::env(LEVEL)/clock.tcl
 set_dont_use $dont_use_cells
@@ -11,6 +11,15 @@ set_routing_layers -signal M2-$max_routing_layer -clock M2-$max_routing_layer
 
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven
+
+# Regions guide global placement only. Repair buffers join no group, and the legalizer keeps them out of every
+# region, so the regions go before repair.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 set chains [stitch_scan_chains]
@@ -82,6 +91,11 @@ puts $handle "findings [llength $findings]"
 close $handle
 
 save_stage global
+
+# The shift mode's constraints must match the same netlist.
+if {[catch {read_constraints $sdc_shift} message]} {
+  lappend findings $message
+}
 
 if {[llength $findings]} {
   error "global placement checks failed:\n[join $findings \n]"

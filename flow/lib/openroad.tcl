@@ -57,6 +57,14 @@ proc read_constraints {file} {
   }
 }
 
+# The flow times the functional mode with scan enable free, so that repair buffers the scan enable net, fixes hold
+# on the shift paths and times the clock gates' test enables. The sign-off modes hold it by case analysis.
+proc read_flow_constraints {} {
+  global sdc_func scan_enable_port
+  read_constraints $sdc_func
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
 proc set_platform_rc {} {
   global platform_dir
   source $platform_dir/setRC.tcl
@@ -88,4 +96,21 @@ proc worst_slack_ps {} {
 
 proc total_negative_slack_ps {} {
   return [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}
+
+# SLVT cells may not exceed their share of the cell count.
+proc check_vt_share {} {
+  global slvt_share_limit
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt
+    }
+  }
+  if {$slvt > $slvt_share_limit * $cells} {
+    error "SLVT share [format %.3f [expr {double($slvt) / $cells}]] is above $slvt_share_limit"
+  }
 }

@@ -59,6 +59,7 @@ proc place_pin_group {side from to patterns} {
   }
   set width [ord::dbu_to_microns [$layer getWidth]]
   set depth [expr {4 * $width}]
+  set size [expr {$side in {north south} ? [list $width $depth] : [list $depth $width]}]
 
   set used {}
   for {set i 0} {$i < $count} {incr i} {
@@ -76,6 +77,6 @@ proc place_pin_group {side from to patterns} {
       east  { set location [list [ord::dbu_to_microns [$die xMax]] $along] }
     }
     place_pin -pin_name [lindex $names $i] -layer $layer_name -location $location \
-      -pin_size [list $width $depth] -force_to_die_boundary -placed_status
+      -pin_size $size -force_to_die_boundary -placed_status
   }
 }

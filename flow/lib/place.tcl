@@ -1,7 +1,7 @@
 source flow/lib/openroad.tcl
 
 load_stage global SS
-read_constraints $sdc_func
+read_flow_constraints
 set_platform_rc
 source flow/$::env(LEVEL)/clock.tcl
 set_dont_use $dont_use_cells
@@ -15,7 +15,7 @@ estimate_parasitics -placement
 repair_design
 
 # LEGALIZATION
-detailed_placement
+detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 
 # TIMING REPAIR

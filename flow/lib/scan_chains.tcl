@@ -14,6 +14,46 @@ proc port_net {name} {
 
 # Each plain flip-flop becomes its scan twin of the same drive, under the same name, with SE on the scan enable port.
 # SI stays open until the chains are stitched after global placement.
+# A chain starts at a port or at an instance pin written INSTANCE/PIN, such as the last chain output of a hardened
+# block.
+proc chain_inst {name} {
+  set block [ord::get_db_block]
+  set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  return $inst
+}
+
+proc chain_net {name} {
+  if {[string first / $name] < 0} {
+    return [port_net $name]
+  }
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  set inst [chain_inst $name]
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [string map {/ .} $name]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc chain_point {name} {
+  set block [ord::get_db_block]
+  if {[string first / $name] < 0} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return [[chain_inst $name] getLocation]
+}
+
 proc scan_replace {} {
   global scan_twin scan_enable_port
   set db [ord::get_db]
@@ -101,7 +141,7 @@ proc order_chains {flops count} {
 # output port, which the RTL left tied low. ASAP7's scan flops only have QN, so every stage inverts the shifted data.
 proc stitch_chain {chain in_port out_port} {
   set block [ord::get_db_block]
-  [[lindex $chain 0] findITerm SI] connect [port_net $in_port]
+  [[lindex $chain 0] findITerm SI] connect [chain_net $in_port]
   for {set i 1} {$i < [llength $chain]} {incr i} {
     set previous [[[lindex $chain [expr {$i - 1}]] findITerm QN] getNet]
     [[lindex $chain $i] findITerm SI] connect $previous
@@ -174,8 +214,14 @@ proc stitch_scan_chains {} {
       if {[clock_source [$flop findITerm CLK]] ne $clock} continue
       set flop
     }]
-    foreach chain [order_chains $members [llength $in_ports]] in_port $in_ports out_port $out_ports {
-      stitch_chain $chain $in_port $out_port
+    # Chain starts pair with the stripes from west to east.
+    set ends [lsort -command {apply {{a b} {
+      lassign [chain_point [lindex $a 0]] ax ay
+      lassign [chain_point [lindex $b 0]] bx by
+      expr {$ax != $bx ? $ax - $bx : $ay - $by}
+    }}} [lmap in_port $in_ports out_port $out_ports {list $in_port $out_port}]]
+    foreach chain [order_chains $members [llength $ends]] end $ends {
+      stitch_chain $chain {*}$end
       lappend chains $chain
     }
   }

@@ -10,16 +10,8 @@ set synth_libs [lsort [glob $liberty_dir/*_LVT_SS_*.lib]]
 foreach lib $synth_libs {
   read_liberty -lib $lib
 }
-if {[dict exists $macro_liberty SS]} {
-  foreach lib [dict get $macro_liberty SS] {
-    read_liberty -lib $lib
-  }
-}
-read_slang {*}$::env(RTL_FILES) --top $design_name
-hierarchy -check -top $design_name
-foreach macro $macro_names {
-  blackbox $macro
-}
+# Hardened blocks stay black boxes with their RTL ports, which their abstracts match.
+read_slang {*}$::env(RTL_FILES) --top $design_name {*}[join [lmap macro $macro_names {list --blackboxed-module $macro}]]
 hierarchy -check -top $design_name
 
 # COARSE
@@ -32,15 +24,15 @@ setattr -set keep 1 t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$adff t:\$
 if {$flatten} {
   flatten
 }
-synth -top $design_name -run coarse:fine
-synth -top $design_name -run fine:check
-setattr -set keep 1 t:\$_DFF_*
+synth -top $design_name -nofsm -run coarse:fine
+synth -top $design_name -nofsm -run fine:check
+setattr -set keep 1 t:\$_*DFF*
 opt_clean
 
 # Registers are named after the nets that they drive, so that scan, equivalence and the crossing
 # checks find them by their RTL names.
 splitnets
-yosys rename -wire t:\$_DFF_*
+yosys rename -wire -suffix _reg t:\$_*DFF*
 
 # MAPPING
 dfflibmap -liberty [glob $liberty_dir/*_SEQ_LVT_SS_*.lib] {*}[join [lmap cell $dont_use_cells {list -dont_use $cell}]]

@@ -1,0 +1,159 @@
+source flow/lib/openroad.tcl
+source flow/lib/pins.tcl
+
+load_stage scan SS
+set block [ord::get_db_block]
+
+# OUTLINE
+# Sixteen tiles in a 4 x 4 array with equal channels and a ring around it. The outline follows from the tile's size.
+set tile_master [[ord::get_db] findMaster fbf_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set die_width [expr {2 * $tile_ring + $tile_columns * $tile_width + ($tile_columns - 1) * $tile_channel}]
+set die_height [expr {2 * $tile_ring + $tile_rows * $tile_height + ($tile_rows - 1) * $tile_channel}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+  -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# TILES
+# Tile 4r + c stands in row r from the south and column c from the west.
+proc tile_x {column} {
+  global tile_ring tile_width tile_channel
+  return [expr {$tile_ring + $column * ($tile_width + $tile_channel)}]
+}
+
+proc tile_y {row} {
+  global tile_ring tile_height tile_channel
+  return [expr {$tile_ring + $row * ($tile_height + $tile_channel)}]
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} continue
+  regexp {\[(\d+)} [$inst getName] -> index
+  place_macro -macro_name [$inst getName] -orientation R0 -exact \
+    -location [list [tile_x [expr {$index % $tile_columns}]] [tile_y [expr {$index / $tile_columns}]]]
+}
+
+# PINS
+# A pin range given as a tile row's lower or upper edge becomes a fraction of the west edge.
+foreach group $pin_groups {
+  lassign $group edge from to patterns
+  set range {}
+  foreach bound [list $from $to] {
+    if {[lindex $bound 0] eq "row"} {
+      lassign $bound - row side
+      set y [expr {[tile_y $row] + ($side eq "high" ? $tile_height : 0)}]
+      set bound [expr {$y / $die_height}]
+    }
+    lappend range $bound
+  }
+  place_pin_group $edge {*}$range $patterns
+}
+
+# PLACEMENT REGIONS
+# The input port registers stand in the west ring and the output register in the east ring. A region keeps its own
+# cells inside and leaves room for others.
+proc add_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {!$count} {
+    error "region $name matches no cell"
+  }
+  return $count
+}
+
+set ring_inner [expr {$tile_ring - $tile_halo}]
+set core_top [expr {$die_height - $core_margin}]
+add_region input_registers [list $core_margin $core_margin $ring_inner $core_top] {u_input_stage.port_data*_reg}
+add_region output_registers [list [expr {$die_width - $ring_inner}] $core_margin [expr {$die_width - $core_margin}] $core_top] \
+  {u_image_drain.out_*_reg}
+
+# TAPS
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $tile_halo -halo_width_y $tile_halo
+
+# POWER GRID
+# Rails in the channels and ring rise through M5 to M6. M6 and M7 straps run over the tiles, and M6 lands on the
+# tiles' M5 supply pins wherever it crosses them. M8 and M9 carry power only, and the M9 straps take the bumps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 3.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# pdngen's default via arrays between these straps break the cut spacing rules, so the cuts are spread.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -macro -cells fbf_tile -voltage_domains CORE -halo [lrepeat 4 $tile_halo]
+add_pdn_connect -grid tiles -layers {M5 M6}
+pdngen
+
+save_stage floorplan
+
+# BUMPS
+# The chip feeds each rail from 16 um bumps on a 50 um grid, VSS offset from VDD by half a pitch in both directions.
+# Each bump enters as points along the M9 straps of its net under its footprint, one every 4 um.
+set bump_pitch 50.0
+set bump_size 16.0
+set handle [open $out_dir/power_sources.toml w]
+puts $handle "\[power\]"
+foreach net {VDD VSS} offset {25.0 50.0} {
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      lappend straps [list [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
+        [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+    }
+  }
+  set points {}
+  for {set x $offset} {$x + $bump_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $offset} {$y + $bump_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      foreach strap $straps {
+        lassign $strap strap_x strap_low strap_high
+        if {abs($strap_x - $x) > $bump_size / 2} continue
+        for {set point [expr {$y - 6.0}]} {$point <= $y + 6.0} {set point [expr {$point + 4.0}]} {
+          if {$point >= $strap_low && $point <= $strap_high} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point]
+          }
+        }
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "no M9 strap of $net lies under a bump"
+  }
+  puts $handle "sources.$net = \[\n  [join $points ",\n  "]\n\]"
+}
+close $handle
+
+set handle [open $report_dir/floorplan.txt w]
+puts $handle [format "die_um %.3f %.3f" $die_width $die_height]
+puts $handle [format "tile_um %.3f %.3f" $tile_width $tile_height]
+close $handle

@@ -1,0 +1,70 @@
+set design_name fbf_top
+
+# SYNTHESIS
+set flatten 1
+set abc_delay_ps 1000
+set macro_names {fbf_tile}
+
+# Tile views from the tile's own flow
+set tile_views $::env(TILE_VIEWS)
+set macro_lefs [list $tile_views/fbf_tile.lef]
+set macro_liberty [dict create \
+  SS $tile_views/fbf_tile_SS.lib \
+  TT $tile_views/fbf_tile_TT.lib \
+  FF $tile_views/fbf_tile_FF.lib]
+
+# SCAN
+# Each core chain enters through the four chains of its tile, which the RTL links in series, and continues through
+# the top's own flip-flops to its scan output. The cfg_clk flip-flops form one chain of their own.
+set scan_enable_port scan_en
+set core_chain_starts {}
+set core_chain_ends {}
+for {set tile 0} {$tile < 16} {incr tile} {
+  lappend core_chain_starts "g_tile\[$tile\].u_tile/scan_out\[3\]"
+  lappend core_chain_ends "scan_out\[$tile\]"
+}
+set scan_domains [list \
+  [list core_clk $core_chain_starts $core_chain_ends] \
+  [list cfg_clk {scan_cfg_in} {scan_cfg_out}]]
+set sync_first_stage {*.first_stage*}
+
+# FLOORPLAN
+# Tile origins stay on the 0.048 um grid of the M4 and M5 tracks, so the tile pins line up with the top's tracks.
+# The ring is 15 um rounded up to that grid.
+set tile_rows 4
+set tile_columns 4
+set tile_channel 12.0
+set tile_ring 15.024
+set tile_halo 1.08
+set core_margin 1.08
+set max_routing_layer M7
+set max_supply_layer M9
+
+# Pins by edge, each list in order of increasing coordinate. A range is a fraction of the edge, or a tile row's
+# lower or upper edge. Each in_data bit enters opposite the tile row that it feeds.
+set pin_layers {west M6 east M6 south M7}
+set pin_groups {
+  {west {row 0 low} {row 0 high} {in_data[0:127] in_data[512:639]}}
+  {west {row 1 low} {row 1 high} {in_data[128:255] in_data[640:767]}}
+  {west {row 1 high} {row 2 low} {in_valid in_sob in_eob in_channel[*]}}
+  {west {row 2 low} {row 2 high} {in_data[256:383] in_data[768:895]}}
+  {west {row 3 low} {row 3 high} {in_data[384:511] in_data[896:1023]}}
+  {east 0.40 0.60 {out_valid out_data[*]}}
+  {south 0.10 0.30 {cfg_clk cfg_rst_n ring_en ring_in ring_out scan_cfg_in scan_cfg_out}}
+  {south 0.44 0.495 {core_rst_n scan_en}}
+  {south 0.50 0.50 {core_clk}}
+  {south 0.56 0.90 {scan_in[*] scan_out[*]}}
+}
+
+# PLACEMENT
+set place_density 0.55
+
+# Buffers that timing-driven placement and repair drop over a tile must reach the nearest channel, up to half a tile
+# away.
+set legalize_displacement {1000 200}
+set max_fanout 24
+set slvt_share_limit 0.35
+
+# TIMING
+set sdc_func constraints/fbf_top.func.sdc
+set sdc_shift constraints/fbf_top.shift.sdc
