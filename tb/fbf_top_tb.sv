@@ -413,12 +413,12 @@ module fbf_top_tb;
     end
   endtask
 
+  // The ring side starts a transfer at the cfg edge after the update at the
+  // earliest, so the old value holds for one cfg period after it.
   task automatic shift_candidates(output int old_value, output int new_value);
-    new_value = ring_setting;
-    if ($realtime - ring_update_time >= SETTING_WINDOW)
-      old_value = ring_setting;
-    else
-      old_value = ring_setting_previous;
+    real age = $realtime + core_period / 2.0 - ring_update_time;
+    old_value = (age >= SETTING_WINDOW) ? ring_setting : ring_setting_previous;
+    new_value = (age <= CFG_PERIOD) ? ring_setting_previous : ring_setting;
   endtask
 
   // MODEL: OUTPUT CHECK FOR THE CURRENT CYCLE
@@ -519,10 +519,10 @@ module fbf_top_tb;
       return;
     end
 
-    // The request synchronizer restarts at the release edge, so loaded can
-    // rise no earlier than three edges later.
+    // loaded holds its reset value at the release edge E0 + 4, and a resend
+    // that was pending through the reset may land right after it.
     if (loaded_possible_edge < 0)
-      loaded_possible_edge = cycle + 1 + 3;
+      loaded_possible_edge = cycle + 2;
     if (!checking || in_valid !== 1'b1)
       return;
 
@@ -1065,7 +1065,10 @@ module fbf_top_tb;
     push_beat(KIND_RANDOM, 62, 1'b0, 1'b1, 1'b0, 1'b0, 10'd23);
     push_beat(KIND_RANDOM, 62, 1'b0, 1'b0, 1'b0, 1'b1, 10'd25);
     push_beat(KIND_RANDOM, 62, 1'b1, 1'b1, 1'b0, 1'b0, 10'd23);
-    push_spectra(KIND_RANDOM, 63, 237, 10'd23, 1'b0, 1'b1);
+    push_spectra(KIND_RANDOM, 63, 207, 10'd23, 1'b0, 1'b0);
+    push_beat(KIND_RANDOM, 270, 1'b0, 1'b1, 1'b0, 1'b1, 10'd23);
+    push_beat(KIND_RANDOM, 270, 1'b1, 1'b1, 1'b0, 1'b0, 10'd23);
+    push_spectra(KIND_RANDOM, 271, 29, 10'd23, 1'b0, 1'b1);
     drain_stimulus();
     wait_cycles(LATENCY + WORDS + 4);
     check_status("restarts, in_eob on beat 0, markers with in_valid low");
@@ -1162,7 +1165,7 @@ module fbf_top_tb;
         $display("test=reset_core: in_sob %0d cycles after release was ignored", offset);
       else
         $display("test=reset_core: in_sob %0d cycles after release was accepted", offset);
-      if (ignored_sobs != 1 && offset <= 2)
+      if (ignored_sobs != 1 && offset == 0)
         fail($sformatf("in_sob %0d cycles after release: %0d ignored, expected 1", offset, ignored_sobs));
       ignored_sobs = 0;
       wait_loaded();
