@@ -182,12 +182,11 @@ package fbf_bench_pkg;
   // STIMULUS PATTERNS
   localparam int KIND_RANDOM = 0;
   localparam int KIND_NEGATIVE = 1;
-  localparam int KIND_POSITIVE = 2;
-  localparam int KIND_ALTERNATE = 3;
-  localparam int KIND_TILE_PATTERN = 4;
-  localparam int KIND_SINGLE_TILE = 5;
-  localparam int KIND_CHECKER = 6;
-  localparam int KIND_NEGATIVE_FIRST = 7;
+  localparam int KIND_ALTERNATE = 2;
+  localparam int KIND_TILE_PATTERN = 3;
+  localparam int KIND_SINGLE_TILE = 4;
+  localparam int KIND_CHECKER = 5;
+  localparam int KIND_NEGATIVE_FIRST = 6;
 
   function automatic logic [31:0] next_random(inout logic [63:0] state);
     /* verilator no_inline_task */
@@ -226,8 +225,6 @@ package fbf_bench_pkg;
       case (kind)
         KIND_NEGATIVE:
           bytes[8*a +: 8] = 8'h88;
-        KIND_POSITIVE:
-          bytes[8*a +: 8] = 8'h77;
         KIND_ALTERNATE:
           bytes[8*a +: 8] = (n % 2 == 0) ? 8'h88 : 8'h77;
         KIND_TILE_PATTERN: begin

@@ -51,6 +51,7 @@ module fbf_top_tb;
   localparam int CORE_RESET_CYCLES = 128;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int MAX_ERRORS = 12;
+  localparam int STATUS_SWEEP = 128;
 
   // Settling bounds for events that cross between the clocks. The
   // specification gives no exact crossing delay, so a ring update may land
@@ -386,23 +387,15 @@ module fbf_top_tb;
   real ring_update_time;
   real planned_update_time;
   int passes_started;
-  real last_capture_time;
 
-  // status history for reads taken while counts move
-  real status_time[$];
-  logic [15:0] status_word[$];
+  real status_change_time;
 
   function automatic logic [15:0] model_status();
     return {8'(model_discards), 8'(model_images)};
   endfunction
 
   task automatic note_status();
-    status_time.push_back($realtime);
-    status_word.push_back(model_status());
-    while (status_time.size() > 64) begin
-      void'(status_time.pop_front());
-      void'(status_word.pop_front());
-    end
+    status_change_time = $realtime;
   endtask
 
   task automatic note_setting(int value, real when);
@@ -616,7 +609,6 @@ module fbf_top_tb;
     first_edge = $realtime;
     planned_update_time = first_edge + (idle + 21) * CFG_PERIOD;
     passes_started++;
-    last_capture_time = first_edge + idle * CFG_PERIOD;
     #(5.0);
     ring_en = 1'b0;
     for (int n = 1; n < idle; n++)
@@ -641,33 +633,24 @@ module fbf_top_tb;
     ring_pass({junk, 3'(value)}, read_value);
   endtask
 
-  // Reads the ring and compares it with the model. expect_loaded is 1, 0, or
-  // -1 where either is right.
-  task automatic check_status(string what, int expect_loaded = 1);
+  // Reads the ring once the counts have settled and compares every field.
+  task automatic check_status(string what);
     logic [19:0] read_value;
     logic [16:0] junk = 17'(random32());
-    logic [15:0] status;
-    bit whole = 1'b0;
 
-    while ($realtime - status_time[status_time.size() - 1] < STATUS_SETTLE)
+    while ($realtime - status_change_time < STATUS_SETTLE)
       #(CFG_PERIOD);
     ring_pass({junk, 3'(ring_setting)}, read_value);
     status_checks++;
 
-    status = read_value[19:4];
-    if (status == model_status())
-      whole = 1'b1;
-    for (int i = 0; i < status_time.size(); i++)
-      if (status_time[i] >= last_capture_time - STATUS_SETTLE && status_word[i] == status)
-        whole = 1'b1;
-    if (!whole)
+    if (read_value[19:4] != model_status())
       fail($sformatf("%s: ring reads images %0d discards %0d, model has images %0d discards %0d",
                      what, read_value[11:4], read_value[19:12],
                      model_images % 256, model_discards % 256));
     if (int'(read_value[2:0]) != ring_setting)
       fail($sformatf("%s: ring reads shift %0d, written %0d", what, read_value[2:0], ring_setting));
-    if (expect_loaded >= 0 && read_value[3] != expect_loaded[0])
-      fail($sformatf("%s: ring reads loaded %b, expected %0d", what, read_value[3], expect_loaded));
+    if (read_value[3] != 1'b1)
+      fail($sformatf("%s: ring reads loaded 0", what));
   endtask
 
   // RESETS
@@ -838,7 +821,7 @@ module fbf_top_tb;
     drain_stimulus();
     wait_cycles(LATENCY + WORDS + 4);
 
-    // every word is checked at its exact cycle, this names the figure
+    // every word is checked at its exact cycle, and the figure repeats it
     if (image_latency != LATENCY)
       fail($sformatf("first word %0d cycles after in_eob, expected %0d", image_latency, LATENCY));
     $display("FIGURE latency_cycles %0d", image_latency);
@@ -1193,20 +1176,22 @@ module fbf_top_tb;
     join
     burst_after_reset("after a write during a core reset");
 
-    // core reset swept across the status handshake
-    for (int step = 0; step < 12; step++) begin
+    // A core reset swept over every cycle of a status round trip, with a
+    // ring capture while the core is in reset. The last discard before it
+    // moves the count from 127 to 128, so a torn word cannot match.
+    for (int step = 0; step < STATUS_SWEEP; step++) begin
       logic [15:0] settled;
       logic [15:0] moved;
 
       for (int n = 0; n < 128; n++)
-        push_spectrum(KIND_RANDOM, n, 10'd7, 1'b1, 1'b0);
+        push_beat(KIND_RANDOM, n, 1'b0, 1'b1, 1'b1, 1'b0, 10'd7);
       drain_stimulus();
       #(STATUS_SETTLE);
       settled = model_status();
-      push_spectrum(KIND_RANDOM, 0, 10'd7, 1'b1, 1'b0);
+      push_beat(KIND_RANDOM, 0, 1'b0, 1'b1, 1'b1, 1'b0, 10'd7);
       drain_stimulus();
       moved = model_status();
-      wait_ns(11.0 * step);
+      wait_ns(step * core_period);
       fork
         core_reset_pulse(core_reset_cycles);
         begin
@@ -1221,10 +1206,10 @@ module fbf_top_tb;
         end
       join
       wait_loaded();
-      if (step % 4 == 3)
+      if (step % 32 == 31)
         check_status($sformatf("after status sweep step %0d", step));
     end
-    finish_run(10 * WORDS, 24);
+    finish_run(10 * WORDS, 10 + STATUS_SWEEP + STATUS_SWEEP / 32);
   endtask
 
   // cfg reset that starts now, with an optional ring access in the first
@@ -1437,7 +1422,6 @@ module fbf_top_tb;
     ring_setting_previous = 0;
     ring_update_time = 0.0;
     planned_update_time = 0.0;
-    last_capture_time = 0.0;
     core_release_time = 0.0;
     cfg_release_time = 0.0;
     vectors_active = 1'b0;
@@ -1448,8 +1432,7 @@ module fbf_top_tb;
     negative_spectra = 0;
     traffic_stop = 1'b0;
     hold_sob = 1'b0;
-    status_time.push_back(0.0);
-    status_word.push_back(16'd0);
+    status_change_time = 0.0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1477,7 +1460,7 @@ module fbf_top_tb;
 
     case (test_name)
       "lengths": watchdog_cycles = 60000.0;
-      "reset_core": watchdog_cycles = 100000.0;
+      "reset_core": watchdog_cycles = 250000.0;
       default: watchdog_cycles = 40000.0;
     endcase
     fork
