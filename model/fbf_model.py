@@ -181,8 +181,15 @@ def decode_beat(word):
     return re + 1j * im
 
 
+def beat_samples(beat):
+    """A beat as a 1024-bit integer or as 128 complex antenna samples."""
+    if isinstance(beat, (int, np.integer)):
+        return decode_beat(int(beat))
+    return np.asarray(beat, dtype=complex).reshape(128)
+
+
 def join_beats(beat0, beat1):
-    antennas = np.concatenate([decode_beat(beat0), decode_beat(beat1)])
+    antennas = np.concatenate([beat_samples(beat0), beat_samples(beat1)])
     return antennas.reshape(16, 16).T
 
 

@@ -1270,9 +1270,12 @@ module fbf_top_tb;
     wait_cycles(LATENCY + WORDS + 4);
     check_status("after a cfg reset under an open burst");
 
-    // in_sob while the cfg reset holds loaded low
+    // in_sob while the cfg reset holds loaded low discards the open burst
+    // and counts itself as well
     ring_write(3);
     #(SETTING_WINDOW);
+    send_burst(20, 10'h2a9, KIND_RANDOM, 1'b0);
+    drain_stimulus();
     cfg_reset_and_access(1'b0, 3'd0, read_value);
     send_burst(256, 10'h2aa, KIND_RANDOM);
     drain_stimulus();
