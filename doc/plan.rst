@@ -373,7 +373,7 @@ Word w (0 to 255) carries tile row ``r = w[7:6]``, tile column
 ``c = 3 - w[5:4]`` and fine beam ``f = w[3:0]`` of tile ``k = 4r + c``. Each
 tile row forms one drain chain of 64 words from west to east, ending at the
 east edge, and the rows drain in turn from row 0. ``out_data`` holds its
-last word and ``out_valid`` is low between images.
+last word and ``out_valid`` is low between images. A core reset clears both.
 
 Configuration ring
 ------------------
@@ -451,8 +451,14 @@ hold register into its shadow register when it sees the request rise, sets
 The core accepts no ``in_sob`` while ``loaded`` is low. So after a reset of
 either domain the ring sends its current setting again, and the setting that
 the core applies always equals the one read back. The first burst after a
-reset is accepted once the transfer lands, about four ``cfg_clk`` cycles
-after both domains are out of reset.
+reset is accepted once the transfer lands. ``loaded`` is low at the release
+edge E0 + 4 and rises at most eight ``cfg_clk`` cycles after the later of
+the two releases. It can rise as early as edge E0 + 5, when a transfer was
+already under way through the core reset.
+
+A ring update reaches the shadow register at most eight ``cfg_clk`` cycles
+after its update cycle. An ``in_sob`` in that window takes the old or the new
+setting.
 
 Status crossing
 ~~~~~~~~~~~~~~~
