@@ -148,9 +148,11 @@ module config_ring
   );
 
   // SHADOW SETTING
+  // Wait for cfg_ready as well. After a ring reset it rises with the request, and a take one cycle before it
+  // passes its synchronizer would leave loaded low and cost a second transfer.
   logic setting_take;
 
-  assign setting_take = setting_request_sync & ~setting_ack;
+  assign setting_take = setting_request_sync & cfg_ready_sync & ~setting_ack;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
