@@ -199,11 +199,11 @@ The ring register is 20 bits, bit 0 next to ``ring_out``.
    * - 11:4
      - images
      - read
-     - 0 on ``core_rst_n``
+     - 0 on either reset
    * - 19:12
      - discards
      - read
-     - 0 on ``core_rst_n``
+     - 0 on either reset
 
 While ``ring_en`` is 1 the ring shifts one bit each ``cfg_clk`` cycle from
 ``ring_in`` towards ``ring_out``. In the first cycle with ``ring_en`` at 0 after

@@ -423,15 +423,16 @@ first end in the low bits.
      - images
      - read
      - 0
-     - images started since the core reset, modulo 256
+     - images closed since the core reset, counted at their ``in_eob`` beat, modulo 256
    * - 19:12
      - discards
      - read
      - 0
      - discarded bursts and ignored ``in_sob`` beats since the core reset, modulo 256
 
-The read-only fields are a few ``cfg_clk`` cycles
-old when read. A write to a read-only field has no effect.
+The read-only fields are at most 16 ``cfg_clk``
+cycles old when read. A cfg reset clears the ring's copy of the status
+word, which reads 0 until the next status transfer lands. A write to a read-only field has no effect.
 
 Setting crossing
 ~~~~~~~~~~~~~~~~
