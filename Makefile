@@ -33,24 +33,25 @@ $(LIBERTY_DIR)/.expanded:
 TILE := $(BUILD)/fbf_tile
 TILE_RTL ?= $(call rtl_files,fbf_tile)
 TILE_SDC := constraints/fbf_tile.func.sdc constraints/fbf_tile.shift.sdc
+TILE_COMMON := flow/lib/openroad.tcl flow/lib/platform.tcl flow/fbf_tile/setup.tcl
 
 $(TILE)/synth.v: $(TILE_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/fbf_tile/setup.tcl $(LIBERTY_DIR)/.expanded
 	mkdir -p $(TILE)/logs
 	LEVEL=fbf_tile OUT_DIR=$(TILE) RTL_FILES="$(TILE_RTL)" $(YOSYS) flow/lib/synth.tcl 2>&1 | tee $(TILE)/logs/1_synth.log
 
-$(TILE)/scan.odb: $(TILE)/synth.v flow/lib/scan.tcl
+$(TILE)/scan.odb: $(TILE)/synth.v $(TILE_COMMON) flow/lib/scan.tcl
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/scan.tcl 2>&1 | tee $(TILE)/logs/2_scan.log
 
-$(TILE)/floorplan.odb: $(TILE)/scan.odb flow/fbf_tile/floorplan.tcl flow/lib/pins.tcl
+$(TILE)/floorplan.odb: $(TILE)/scan.odb $(TILE_COMMON) flow/fbf_tile/floorplan.tcl flow/lib/pins.tcl
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/fbf_tile/floorplan.tcl 2>&1 | tee $(TILE)/logs/3_floorplan.log
 
-$(TILE)/global.odb: $(TILE)/floorplan.odb flow/lib/global_place.tcl flow/lib/scan_chains.tcl $(TILE_SDC)
+$(TILE)/global.odb: $(TILE)/floorplan.odb $(TILE_COMMON) flow/lib/global_place.tcl flow/lib/scan_chains.tcl flow/fbf_tile/clock.tcl $(TILE_SDC)
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(TILE)/logs/4_global.log
 
-$(TILE)/place.odb: $(TILE)/global.odb flow/lib/place.tcl flow/fbf_tile/clock.tcl flow/fbf_tile/eco.tcl
+$(TILE)/place.odb: $(TILE)/global.odb $(TILE_COMMON) flow/lib/place.tcl flow/fbf_tile/clock.tcl flow/fbf_tile/eco.tcl
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
 
-$(TILE)/abstract/.written: $(TILE)/place.odb flow/lib/abstract.tcl
+$(TILE)/abstract/.written: $(TILE)/place.odb $(TILE_COMMON) flow/lib/abstract.tcl
 	mkdir -p $(TILE)/abstract
 	for corner in SS TT FF; do \
 	  LEVEL=fbf_tile OUT_DIR=$(TILE) CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TILE)/logs/6_abstract_$$corner.log || exit 1; \
@@ -70,6 +71,7 @@ tile: fbf_tile-abstract
 TOP := $(BUILD)/fbf_top
 TOP_RTL ?= $(call rtl_files,fbf_top)
 TOP_SDC := constraints/fbf_top.func.sdc constraints/fbf_top.shift.sdc
+TOP_COMMON := flow/lib/openroad.tcl flow/lib/platform.tcl flow/fbf_top/setup.tcl
 TILE_VIEWS := $(TILE)/abstract
 TOP_ENV = LEVEL=fbf_top OUT_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS)
 
@@ -77,16 +79,16 @@ $(TOP)/synth.v: $(TOP_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/fbf_top
 	mkdir -p $(TOP)/logs
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" $(YOSYS) flow/lib/synth.tcl 2>&1 | tee $(TOP)/logs/1_synth.log
 
-$(TOP)/scan.odb: $(TOP)/synth.v $(TILE_VIEWS)/.written flow/lib/scan.tcl
+$(TOP)/scan.odb: $(TOP)/synth.v $(TOP_COMMON) $(TILE_VIEWS)/.written flow/lib/scan.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/scan.tcl 2>&1 | tee $(TOP)/logs/2_scan.log
 
-$(TOP)/floorplan.odb: $(TOP)/scan.odb flow/fbf_top/floorplan.tcl flow/lib/pins.tcl
+$(TOP)/floorplan.odb: $(TOP)/scan.odb $(TOP_COMMON) flow/fbf_top/floorplan.tcl flow/lib/pins.tcl
 	$(TOP_ENV) $(OPENROAD) flow/fbf_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/3_floorplan.log
 
-$(TOP)/global.odb: $(TOP)/floorplan.odb flow/lib/global_place.tcl flow/lib/scan_chains.tcl $(TOP_SDC)
+$(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP_COMMON) flow/lib/global_place.tcl flow/lib/scan_chains.tcl flow/fbf_top/clock.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/global_place.tcl 2>&1 | tee $(TOP)/logs/4_global.log
 
-$(TOP)/place.odb: $(TOP)/global.odb flow/lib/place.tcl flow/fbf_top/clock.tcl flow/fbf_top/eco.tcl
+$(TOP)/place.odb: $(TOP)/global.odb $(TOP_COMMON) flow/lib/place.tcl flow/fbf_top/clock.tcl flow/fbf_top/eco.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log
 
 .PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check
@@ -115,3 +117,83 @@ check-floorplan-fails: $(TILE)/global.odb
 
 clean-flow:
 	rm -rf $(BUILD)/fbf_tile $(BUILD)/fbf_top
+
+# OWN SIGN-OFF SCRIPTS
+# The checks that signoff leaves to the project: flat timing over both levels, the scan chains, known control outputs
+# after reset, and the remaining targets. They read the routed layout and the sign-off reports, and fail on any input
+# that is missing. Each *-fails target runs its script on a bad input from tests/cases and requires the failure. The
+# bad inputs use the placed layout, so they run before routing too. None of them builds a flow stage.
+CHECKS := build/checks
+CHECK_STAGE ?= final
+CHECK_THREADS ?= 4
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+.PHONY: own-checks flat-timing scan-shift four-state targets
+.PHONY: flat-timing-fails scan-shift-fails four-state-fails targets-fails
+own-checks: flat-timing scan-shift four-state targets flat-timing-fails scan-shift-fails four-state-fails targets-fails
+
+flat-timing:
+	mkdir -p $(CHECKS)/flat_timing
+	status=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    tclsh scripts/flat_timing.tcl --mode $$mode --corner $$corner --threads $(CHECK_THREADS) \
+	      > $(CHECKS)/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	    grep '^FLAT TIMING' $(CHECKS)/flat_timing/$$mode.$$corner.log; \
+	  done; \
+	done; \
+	exit $$status
+
+scan-shift:
+	STAGE=$(CHECK_STAGE) THREADS=$(CHECK_THREADS) scripts/scan_shift.sh fbf_tile
+	STAGE=$(CHECK_STAGE) THREADS=$(CHECK_THREADS) scripts/scan_shift.sh fbf_top
+
+four-state:
+	scripts/four_state.sh rtl
+	scripts/four_state.sh synth
+
+targets:
+	mkdir -p $(CHECKS)
+	STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/targets.tcl 2>&1 | tee $(CHECKS)/targets.log
+
+# Parasitics that annotate a single net must not pass. The chain tracer writes the placed netlists.
+flat-timing-fails:
+	mkdir -p $(CHECKS)/fails/flat_timing
+	LEVEL=fbf_tile OUT_DIR=$(CHECKS)/fails/flat_timing ODB=$(BUILD)/fbf_tile/place.odb \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECKS)/fails/flat_timing/netlists.log 2>&1
+	LEVEL=fbf_top OUT_DIR=$(CHECKS)/fails/flat_timing ODB=$(BUILD)/fbf_top/place.odb \
+	  TILE_CHAINS=$(CHECKS)/fails/flat_timing/fbf_tile_chains.txt \
+	  $(CHECK_OPENROAD) scripts/scan_shift.tcl >> $(CHECKS)/fails/flat_timing/netlists.log 2>&1
+	if TILE_NETLIST=$(CHECKS)/fails/flat_timing/fbf_tile.v TOP_NETLIST=$(CHECKS)/fails/flat_timing/fbf_top.v \
+	  TILE_SPEF=tests/cases/flat_timing_no_nets.spef TOP_SPEF=tests/cases/flat_timing_no_nets.spef \
+	  tclsh scripts/flat_timing.tcl --threads $(CHECK_THREADS) > $(CHECKS)/fails/flat_timing.log 2>&1; then \
+	  echo "flat_timing passed with parasitics of one net"; exit 1; \
+	fi
+	grep '^FLAT TIMING FAIL parasitics' $(CHECKS)/fails/flat_timing.log
+
+# A flip-flop whose scan enable is cut must break its chain.
+scan-shift-fails:
+	mkdir -p $(CHECKS)/fails
+	if STAGE=place OUT_DIR=$(CHECKS)/fails/scan_shift EDIT=tests/cases/scan_shift_enable_cut.tcl \
+	  THREADS=$(CHECK_THREADS) scripts/scan_shift.sh fbf_tile > $(CHECKS)/fails/scan_shift.log 2>&1; then \
+	  echo "scan_shift passed a flip-flop without scan enable"; exit 1; \
+	fi
+	grep '^SCAN SHIFT FAIL chain' $(CHECKS)/fails/scan_shift.log
+
+# A drain register left out of the reset must show as an unknown out_valid.
+four-state-fails:
+	mkdir -p $(CHECKS)/fails
+	if OUT_DIR=$(CHECKS)/fails/four_state PATCH=tests/cases/four_state_drain_busy_unreset.patch \
+	  scripts/four_state.sh rtl > $(CHECKS)/fails/four_state.log 2>&1; then \
+	  echo "four_state passed a drain register without reset"; exit 1; \
+	fi
+	grep '^FOUR STATE FAIL out_valid' $(CHECKS)/fails/four_state.log
+
+# IR drops that add up to 3.2% on VDD must fail.
+targets-fails:
+	mkdir -p $(CHECKS)/fails
+	if STAGE=place TILE_REPORT=tests/cases/targets_ir_over.json TOP_REPORT=tests/cases/targets_ir_over.json \
+	  $(CHECK_OPENROAD) scripts/targets.tcl > $(CHECKS)/fails/targets.log 2>&1; then \
+	  echo "targets passed 3.2% of IR drop"; exit 1; \
+	fi
+	grep '^TARGETS FAIL ir drop VDD' $(CHECKS)/fails/targets.log

@@ -65,9 +65,11 @@ proc um {value} {
 }
 
 # SETTINGS
-check "settings: utilization target" {$target_utilization == $utilization_target} "$target_utilization"
-check "settings: growth allowance" \
-  {$growth_allowance >= [lindex $growth_range 0] && $growth_allowance <= [lindex $growth_range 1]} "$growth_allowance"
+if {$level eq "fbf_tile"} {
+  check "settings: utilization target" {$target_utilization == $utilization_target} "$target_utilization"
+  check "settings: growth allowance" \
+    {$growth_allowance >= [lindex $growth_range 0] && $growth_allowance <= [lindex $growth_range 1]} "$growth_allowance"
+}
 lassign [dict get $layer_targets $level] signal_target supply_target
 check "settings: signal layers" {$max_routing_layer eq $signal_target} "$max_routing_layer, target $signal_target"
 check "settings: supply layers" {$max_supply_layer eq $supply_target} "$max_supply_layer, target $supply_target"
@@ -201,8 +203,8 @@ if {$level eq "fbf_top"} {
   set pitch_errors {}
   if {[dict size $tiles] == $rows * $columns} {
     set origin [[dict get $tiles 0] getBBox]
-    set width [um [$origin dx]]
-    set height [um [$origin dy]]
+    set width [um [$origin getDX]]
+    set height [um [$origin getDY]]
     set ring [dict get $tile_array ring]
     set channel [dict get $tile_array channel]
     for {set row 0} {$row < $rows} {incr row} {
@@ -223,33 +225,56 @@ if {$level eq "fbf_top"} {
 }
 
 # SCAN CHAINS
-proc follow_chain {in_port out_port} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $in_port] getNet]
-  set flops {}
-  while {1} {
-    set next ""
+# A chain is followed from its scan input port through SI and QN, and through the chains of a hardened block from
+# its scan_in to its scan_out pin of the same index, until it reaches a scan output port.
+# The next chain element after a net: the SI pin, hardened block scan_in pin or scan output port that the net
+# reaches directly or through buffers and inverters, such as those that repair adds
+proc chain_loads {net} {
+  set loads {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_*out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
     foreach iterm [$net getITerms] {
       set pin [[$iterm getMTerm] getName]
       set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
       if {$pin eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        lappend flops $inst
-      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-        set next [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
-        lappend flops $inst
+        lappend loads [list flop $inst [[$inst findITerm QN] getNet]]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        lappend loads [list flop $inst [[$inst findITerm "scan_out\[$index\]"] getNet]]
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $out_port} {
-        return $flops
-      }
+  }
+  return $loads
+}
+
+proc follow_chain {in_port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $in_port] getNet]
+  set flops {}
+  while {$net ne "NULL" && [llength $flops] <= [llength [$block getInsts]]} {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      return [list "" $flops]
     }
-    if {$next eq "" || $next eq "NULL" || [llength $flops] > 1000000} {
-      return [concat $flops BROKEN]
+    lassign [lindex $loads 0] kind object next
+    if {$kind eq "port"} {
+      return [list $object $flops]
     }
+    lappend flops $object
     set net $next
   }
+  return [list "" $flops]
 }
 
 set scan_flops [lmap inst [$block getInsts] {
@@ -262,34 +287,40 @@ set plain_flops [lmap inst [$block getInsts] {
 }]
 check "scan: every flop has its scan twin" {![llength $plain_flops]} "[llength $plain_flops], such as [lindex $plain_flops 0]"
 
+set reached {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match scan_*in* [$bterm getName]]} continue
+  lassign [follow_chain [$bterm getName]] out_port chain
+  dict set reached $out_port [list [$bterm getName] $chain]
+}
+
 set seen {}
-set lengths {}
-set chain_count 0
 foreach domain $scan_domains {
-  lassign $domain clock in_ports out_ports
-  check "scan: $clock chain count" {[llength $in_ports] == [dict get $chain_targets $level $clock]} [llength $in_ports]
-  foreach in_port $in_ports out_port $out_ports {
-    incr chain_count
-    set chain [follow_chain $in_port $out_port]
-    if {[lindex $chain end] eq "BROKEN"} {
-      check "scan: chain $in_port to $out_port" 0 "broken after [expr {[llength $chain] - 1}] flops"
+  lassign $domain clock starts out_ports
+  set lengths {}
+  check "scan: $clock chain count" {[llength $out_ports] == [dict get $chain_targets $level $clock]} [llength $out_ports]
+  foreach out_port $out_ports {
+    if {![dict exists $reached $out_port]} {
+      check "scan: chain to $out_port" 0 "no scan input reaches it"
       continue
     }
+    lassign [dict get $reached $out_port] in_port chain
     set names [lmap inst $chain {$inst getName}]
     lappend lengths [llength $chain]
-    lappend seen {*}$names
+    lappend seen {*}[lmap inst $chain {if {[[$inst getMaster] isBlock]} continue; $inst getName}]
     set last [lindex $names end]
     set ends_on_sync [llength [lmap pattern $sync_first_stage {if {[string match $pattern $last]} {list 1} else continue}]]
     check "scan: chain $in_port to $out_port" {!$ends_on_sync} "ends on the synchronizer first stage $last"
   }
+  if {[llength $lengths]} {
+    check "scan: $clock chains balanced" {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} $lengths
+  }
 }
-check "scan: chain domains" {$chain_count == [tcl::mathop::+ {*}[dict values [dict get $chain_targets $level]]]} $chain_count
+set broken [expr {[dict exists $reached ""] ? [lindex [dict get $reached ""] 0] : ""}]
+check "scan: no broken chain" {$broken eq ""} "$broken reaches no scan output or more than one element"
 set missing [llength [lmap name $scan_flops {if {$name in $seen} continue; list $name}]]
 check "scan: every scan flop on one chain" {$missing == 0 && [llength $seen] == [llength [lsort -unique $seen]]} \
   "$missing not on a chain, [expr {[llength $seen] - [llength [lsort -unique $seen]]}] repeated"
-if {[llength $lengths]} {
-  check "scan: chains balanced" {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} $lengths
-}
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -5,3 +5,9 @@ set_dont_use $dont_use_cells
 repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $legalize_displacement
 check_vt_share
+
+# ELECTRICAL CLEAN-UP
+# Timing repair resizes and moves drivers, which can leave slew violations behind, so design repair runs once more.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $legalize_displacement

@@ -53,34 +53,57 @@ foreach group $pin_groups {
 }
 
 # PLACEMENT REGIONS
-# The input port registers stand in the west ring and the output register in the east ring. A region keeps its own
-# cells inside and leaves room for others.
-proc add_region {name box patterns} {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
+# The input stage's port and burst registers stand in the west ring, and the output register in the east ring. The exchange source
+# stage of a tile row stands in the channel north of it and the destination stage in the channel south of it, so
+# each channel holds the sources of the row below and the destinations of the row above. The regions guide global
+# placement only.
+proc add_region {name box insts} {
+  if {![llength $insts]} {
+    error "region $name holds no cell"
+  }
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
   odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
   set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+
+# Registers whose name matches the pattern, with the bus index in the pattern's group, where it has one, between
+# first and last
+proc registers {pattern {first 0} {last 1000000}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName] -> bit] && ($bit eq "" || ($bit >= $first && $bit <= $last))} {
+      lappend found $inst
     }
   }
-  if {!$count} {
-    error "region $name matches no cell"
-  }
-  return $count
+  return $found
 }
 
 set ring_inner [expr {$tile_ring - $tile_halo}]
 set core_top [expr {$die_height - $core_margin}]
-add_region input_registers [list $core_margin $core_margin $ring_inner $core_top] {u_input_stage.port_data*_reg}
-add_region output_registers [list [expr {$die_width - $ring_inner}] $core_margin [expr {$die_width - $core_margin}] $core_top] \
-  {u_image_drain.out_*_reg}
+set core_right [expr {$die_width - $core_margin}]
+add_region input_registers [list $core_margin $core_margin $ring_inner $core_top] \
+  [registers {^u_input_stage\.(?!image_)}]
+add_region output_registers [list [expr {$die_width - $ring_inner}] $core_margin $core_right $core_top] \
+  [registers {^u_image_drain\.out_(?:valid|data\\?\[(\d+))}]
+
+set row_bits [expr {$tile_columns * 160}]
+for {set channel 0} {$channel <= $tile_rows} {incr channel} {
+  set low [expr {$channel == 0 ? $core_margin : [tile_y [expr {$channel - 1}]] + $tile_height + $tile_halo}]
+  set high [expr {$channel == $tile_rows ? $core_top : [tile_y $channel] - $tile_halo}]
+  set members {}
+  if {$channel < $tile_rows} {
+    lappend members {*}[registers {^u_exchange\.destination\\?\[(\d+)} \
+      [expr {$channel * $row_bits}] [expr {($channel + 1) * $row_bits - 1}]]
+  }
+  if {$channel > 0} {
+    lappend members {*}[registers {^u_exchange\.source\\?\[(\d+)} \
+      [expr {($channel - 1) * $row_bits}] [expr {$channel * $row_bits - 1}]]
+  }
+  add_region exchange_channel_$channel [list $core_margin $low $core_right $high] $members
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $tile_halo -halo_width_y $tile_halo

@@ -57,12 +57,14 @@ proc read_constraints {file} {
   }
 }
 
-# The flow times the functional mode with scan enable free, so that repair buffers the scan enable net, fixes hold
-# on the shift paths and times the clock gates' test enables. The sign-off modes hold it by case analysis.
+# The flow times the functional mode with scan enable free, so that repair buffers the scan enable net and times the
+# clock gates' test enables. The sign-off modes hold it by case analysis, and the shift mode times it on the 10 ns
+# period less the tester's 2 ns, which the flow applies as a maximum delay.
 proc read_flow_constraints {} {
   global sdc_func scan_enable_port
   read_constraints $sdc_func
   unset_case_analysis [get_ports $scan_enable_port]
+  set_max_delay 8000 -from [get_ports $scan_enable_port]
 }
 
 proc set_platform_rc {} {

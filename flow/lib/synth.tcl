@@ -14,6 +14,21 @@ foreach lib $synth_libs {
 read_slang {*}$::env(RTL_FILES) --top $design_name {*}[join [lmap macro $macro_names {list --blackboxed-module $macro}]]
 hierarchy -check -top $design_name
 
+# yosys-slang copies the generate variables of a black-boxed module onto its instances as parameters, which the
+# netlist readers reject, so they are removed.
+foreach macro $macro_names {
+  tee -q -o $out_dir/macro_cells.txt dump t:$macro
+  set handle [open $out_dir/macro_cells.txt]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]] {
+    lappend names $name
+  }
+  close $handle
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$macro
+  }
+}
+
 # COARSE
 proc_clean
 yosys proc
