@@ -1,0 +1,239 @@
+# LAUNCH
+# sta passes no arguments to a script, so tclsh reads the options and starts this file again in sta with them in the
+# environment.
+if {[info commands ::sta::worst_slack_cmd] eq ""} {
+  set options {--mode func --corner SS --threads 4}
+  set estimate 0
+  set extra_sdc ""
+  for {set i 0} {$i < [llength $argv]} {incr i} {
+    set word [lindex $argv $i]
+    switch -- $word {
+      --estimate { set estimate 1 }
+      --mode - --corner - --threads - --sdc { dict set options $word [lindex $argv [incr i]] }
+      default {
+        puts "FLAT TIMING FAIL: unknown option $word"
+        exit 2
+      }
+    }
+  }
+  set ::env(FLAT_MODE) [dict get $options --mode]
+  set ::env(FLAT_CORNER) [dict get $options --corner]
+  set ::env(FLAT_ESTIMATE) $estimate
+  set ::env(FLAT_EXTRA_SDC) [expr {[dict exists $options --sdc] ? [dict get $options --sdc] : ""}]
+  set status [catch {exec sta -no_init -no_splash -exit -threads [dict get $options --threads] [info script] \
+    >@ stdout 2>@ stderr} message outcome]
+  if {$status} {
+    set code [lindex [dict get $outcome -errorcode] 2]
+    exit [expr {[string is integer -strict $code] ? $code : 1}]
+  }
+  exit 0
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set estimate $::env(FLAT_ESTIMATE)
+set extra_sdc $::env(FLAT_EXTRA_SDC)
+set suffix [expr {$estimate ? " (estimate without parasitics)" : ""}]
+
+# Final netlists and parasitics of both levels, as sign-off extracted them
+proc input {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set tile_netlist [input TILE_NETLIST build/signoff/fbf_tile/layout/final.v]
+set top_netlist [input TOP_NETLIST build/signoff/fbf_top/layout/final.v]
+set tile_spef [input TILE_SPEF build/signoff/fbf_tile/parasitics/$corner.spef]
+set top_spef [input TOP_SPEF build/signoff/fbf_top/parasitics/$corner.spef]
+set sdc constraints/fbf_top.$mode.sdc
+
+set failures 0
+proc result {ok figure text} {
+  global suffix failures
+  puts "FLAT TIMING [expr {$ok ? "PASS" : "FAIL"}] $figure: $text$suffix"
+  if {!$ok} {
+    incr failures
+  }
+}
+
+# INPUTS
+set needed [list $tile_netlist $top_netlist $sdc]
+if {!$estimate} {
+  lappend needed $tile_spef $top_spef
+}
+if {$extra_sdc ne ""} {
+  lappend needed $extra_sdc
+}
+set libraries {}
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend libraries {*}[glob -nocomplain \
+      $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_\[0-9\]*.lib*]
+  }
+}
+if {[llength $libraries] != 10} {
+  result 0 "input" "found [llength $libraries] of 10 Liberty files for corner $corner"
+}
+foreach file $needed {
+  if {![file readable $file]} {
+    result 0 "input" "no $file"
+  }
+}
+if {$failures} {
+  puts "FLAT TIMING FAIL $mode $corner: inputs missing"
+  exit 1
+}
+
+# DESIGN
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design fbf_top
+
+# The extraction may write a divider other than the netlist's, so each file is read with its own.
+proc read_parasitics {file args} {
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+  }
+  close $handle
+  sta::set_path_divider $divider
+  read_spef {*}$args $file
+  sta::set_path_divider /
+}
+set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == fbf_tile" *] {get_full_name $cell}]]
+if {[llength $tiles] != 16} {
+  result 0 "tiles" "[llength $tiles] instances of fbf_tile linked, 16 expected"
+}
+if {!$estimate} {
+  read_parasitics $top_spef
+  foreach tile $tiles {
+    read_parasitics $tile_spef -path $tile
+  }
+}
+
+set ::clock_tree_built 1
+source $sdc
+if {$extra_sdc ne ""} {
+  source $extra_sdc
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Parasitics that miss nets, such as those of another layout, would leave wires out of the timing without a word.
+# Tie cells drive constants, so their nets count for nothing.
+if {!$estimate} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set missing {}
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
+      set section [expr {$partially eq "" ? "unannotated" : "partial"}]
+      dict set missing $section {}
+    } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      dict lappend missing $section $name
+    }
+  }
+  if {![dict exists $missing unannotated] || ![dict exists $missing partial]} {
+    result 0 "parasitics" "no annotation report"
+  } else {
+    set examples [lrange [concat [dict get $missing unannotated] [dict get $missing partial]] 0 2]
+    set unannotated [llength [dict get $missing unannotated]]
+    set partial [llength [dict get $missing partial]]
+    result [expr {$unannotated == 0 && $partial == 0}] "parasitics" \
+      "$unannotated drivers unannotated and $partial partially, tie cells aside[expr {[llength $examples] ? ", such as [join $examples {, }]" : ""}]"
+  }
+}
+
+# SLACK
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+result [expr {$setup >= 0}] "setup $mode $corner" [format "worst slack %.1f ps (at least 0)" $setup]
+result [expr {$hold >= 0}] "hold $mode $corner" [format "worst slack %.1f ps (at least 0)" $hold]
+
+# CLOCK ARRIVALS
+# Late rising arrival at every flip-flop's clock pin, from the clock port through the SDC's driver and derates
+set arrivals {}
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    lappend unclocked [get_full_name $pin]
+    continue
+  }
+  foreach clock [get_property $pin clocks] {
+    dict lappend arrivals [get_name $clock] [list [get_full_name $pin] $arrival]
+  }
+}
+result [expr {![llength $unclocked]}] "clock arrivals $mode $corner" \
+  "[llength $unclocked] flip-flops without a finite clock arrival[expr {[llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]"
+
+if {![dict exists $arrivals core_clk]} {
+  result 0 "clock arrivals" "no flip-flop is clocked by core_clk"
+} else {
+  set tile_latest 0
+  set tile_latest_pin ""
+  foreach entry [dict get $arrivals core_clk] {
+    lassign $entry name arrival
+    if {[string match g_tile*.u_tile/* $name] && $arrival > $tile_latest} {
+      set tile_latest $arrival
+      set tile_latest_pin $name
+    }
+  }
+  result [expr {$tile_latest_pin ne "" && $tile_latest <= 595}] "insertion $corner" \
+    [format "%.1f ps from core_clk to %s (at most 595)" $tile_latest $tile_latest_pin]
+}
+
+foreach clock [lsort [dict keys $arrivals]] {
+  set times [lmap entry [dict get $arrivals $clock] {lindex $entry 1}]
+  set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  result [expr {$spread <= 100}] "spread $clock $corner" \
+    [format "%.1f ps over %d flip-flops of both levels (at most 100)" $spread [llength $times]]
+}
+
+# TILE INSERTION
+# Instance names hold brackets, so they are compared as plain prefixes rather than patterns.
+proc inside {tile name} {
+  string equal -length [string length $tile/] $tile/ $name
+}
+
+# A tile's insertion counts from the cells that its core_clk net reaches first, so the short wire from the pin to
+# them is left out. The plan's 260 ps is nominal, and the 5% late derate makes it 273 ps here.
+set tile_plan 273
+set tile_worst 0
+set tile_worst_name ""
+foreach tile $tiles {
+  set entry ""
+  foreach pin [get_pins -of_objects [get_nets $tile/core_clk]] {
+    if {[get_property $pin direction] ne "input" || ![inside $tile [get_full_name $pin]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && ($entry eq "" || $arrival < $entry)} {
+      set entry $arrival
+    }
+  }
+  if {$entry eq ""} {
+    result 0 "tile insertion $corner" "no clock arrival at the entry of $tile"
+    continue
+  }
+  foreach item [dict get $arrivals core_clk] {
+    lassign $item name arrival
+    if {[inside $tile $name] && $arrival - $entry > $tile_worst} {
+      set tile_worst [expr {$arrival - $entry}]
+      set tile_worst_name $name
+    }
+  }
+}
+result [expr {$tile_worst_name ne "" && $tile_worst <= $tile_plan}] "tile insertion $corner" \
+  [format "%.1f ps from the tile's clock entry to %s (plan 260 nominal, %d derated)" $tile_worst $tile_worst_name \
+  $tile_plan]
+
+# VERDICT
+if {$failures} {
+  puts "FLAT TIMING FAIL $mode $corner: $failures figures missed$suffix"
+  exit 1
+}
+puts "FLAT TIMING PASS $mode $corner$suffix"
