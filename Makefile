@@ -14,7 +14,7 @@ OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THRE
 YOSYS = taskset -c $(CPUS) yosys -q -c
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all tile top ci-flow check-floorplan-fails clean-flow
+.PHONY: all tile top ci-flow check-floorplan-fails check-constraints-fails clean-flow
 .DELETE_ON_ERROR:
 
 all: tile top
@@ -103,7 +103,7 @@ top: fbf_top-place fbf_top-check
 
 # CONTINUOUS INTEGRATION
 # The tile through global placement, its constraints, macros and supplies, and its floorplan and scan targets.
-ci-flow: $(TILE)/global.odb check-floorplan-fails
+ci-flow: $(TILE)/global.odb check-floorplan-fails check-constraints-fails
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log
 
 # The check must reject a copy of the tile settings with a west pin moved to the north edge.
@@ -114,6 +114,14 @@ check-floorplan-fails: $(TILE)/global.odb
 	fi
 	grep -q "CHECK FAIL" $(TILE)/logs/check_floorplan_bad.log
 	grep "CHECK FAIL" $(TILE)/logs/check_floorplan_bad.log
+
+# The constraint reader must reject a name that matches nothing.
+check-constraints-fails: $(TILE)/global.odb
+	if LEVEL=fbf_tile OUT_DIR=$(TILE) SDC=tests/cases/fbf_tile_unmatched_port.sdc \
+	  $(OPENROAD) scripts/check_constraints.tcl > $(TILE)/logs/check_constraints_bad.log 2>&1; then \
+	  echo "check_constraints passed a name that matches nothing"; exit 1; \
+	fi
+	grep "CHECK FAIL" $(TILE)/logs/check_constraints_bad.log
 
 clean-flow:
 	rm -rf $(BUILD)/fbf_tile $(BUILD)/fbf_top

@@ -262,7 +262,8 @@ proc follow_chain {in_port} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $in_port] getNet]
   set flops {}
-  while {$net ne "NULL" && [llength $flops] <= [llength [$block getInsts]]} {
+  set limit [llength [$block getInsts]]
+  while {$net ne "NULL" && [llength $flops] <= $limit} {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
       return [list "" $flops]
@@ -307,7 +308,11 @@ foreach domain $scan_domains {
     lassign [dict get $reached $out_port] in_port chain
     set names [lmap inst $chain {$inst getName}]
     lappend lengths [llength $chain]
-    lappend seen {*}[lmap inst $chain {if {[[$inst getMaster] isBlock]} continue; $inst getName}]
+    foreach inst $chain {
+      if {![[$inst getMaster] isBlock]} {
+        dict incr seen [$inst getName]
+      }
+    }
     set last [lindex $names end]
     set ends_on_sync [llength [lmap pattern $sync_first_stage {if {[string match $pattern $last]} {list 1} else continue}]]
     check "scan: chain $in_port to $out_port" {!$ends_on_sync} "ends on the synchronizer first stage $last"
@@ -318,9 +323,9 @@ foreach domain $scan_domains {
 }
 set broken [expr {[dict exists $reached ""] ? [lindex [dict get $reached ""] 0] : ""}]
 check "scan: no broken chain" {$broken eq ""} "$broken reaches no scan output or more than one element"
-set missing [llength [lmap name $scan_flops {if {$name in $seen} continue; list $name}]]
-check "scan: every scan flop on one chain" {$missing == 0 && [llength $seen] == [llength [lsort -unique $seen]]} \
-  "$missing not on a chain, [expr {[llength $seen] - [llength [lsort -unique $seen]]}] repeated"
+set missing [llength [lmap name $scan_flops {if {[dict exists $seen $name]} continue; list $name}]]
+set repeated [llength [lmap name [dict keys $seen] {if {[dict get $seen $name] == 1} continue; list $name}]]
+check "scan: every scan flop on one chain" {$missing == 0 && $repeated == 0} "$missing not on a chain, $repeated repeated"
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

@@ -51,7 +51,7 @@ proc read_constraints {file} {
   if {$failed} {
     error "reading $file: $message"
   }
-  set misses [regexp -all -inline -line {^.*(STA-036[0-9]|STA-047[0-9]).*$} $text]
+  set misses [regexp -all -inline -line {^.*STA-0(?:36[0-9]|47[0-9]).*$} $text]
   if {[llength $misses]} {
     error "constraints in $file match nothing:\n[join $misses \n]"
   }
