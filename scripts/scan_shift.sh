@@ -60,13 +60,16 @@ awk '
 ' "$out/${level}_chains.txt" > "$out/${level}_chains.hex"
 
 # SIMULATION
-defines=()
+# Verilator did not finish the top with sixteen tiles in line within half an hour, so the tile is built once as a
+# hierarchical block of its own.
+options=()
 netlists=("$out/fbf_tile.v")
 if [ "$level" = fbf_top ]; then
-  defines=(-DFBF_TOP)
+  printf '`verilator_config\nhier_block -module "fbf_tile"\n' > "$out/hierarchy.vlt"
+  options=(-DFBF_TOP --hierarchical "$out/hierarchy.vlt")
   netlists+=("$out/fbf_top.v")
 fi
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN "${defines[@]}" \
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN "${options[@]}" \
   --top-module scan_shift_tb -Mdir "$out/${level}_obj" -o scan_shift \
   scripts/scan_shift.sv "${netlists[@]}" "$out/cells.v" "$out/clock_gates.v" \
   > "$out/${level}_build.log" 2>&1 || fail "Verilator build failed, see $out/${level}_build.log"

@@ -81,7 +81,7 @@ module scan_shift_tb;
     int failures;
 
     if (!$value$plusargs("chains=%s", table_file)) $fatal(1, "SCAN SHIFT FAIL: no +chains=FILE");
-    table_words = '{default: -1};
+    foreach (table_words[i]) table_words[i] = -1;
     $readmemh(table_file, table_words);
     chains = table_words[0];
     if (chains < 1 || chains > MAX_CHAINS) $fatal(1, "SCAN SHIFT FAIL: %s holds %0d chains", table_file, chains);
