@@ -4,12 +4,11 @@
 if {[info commands ::sta::worst_slack_cmd] eq ""} {
   set options {--mode func --corner SS --threads 4}
   set estimate 0
-  set extra_sdc ""
   for {set i 0} {$i < [llength $argv]} {incr i} {
     set word [lindex $argv $i]
     switch -- $word {
       --estimate { set estimate 1 }
-      --mode - --corner - --threads - --sdc { dict set options $word [lindex $argv [incr i]] }
+      --mode - --corner - --threads { dict set options $word [lindex $argv [incr i]] }
       default {
         puts "FLAT TIMING FAIL: unknown option $word"
         exit 2
@@ -19,7 +18,6 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
   set ::env(FLAT_MODE) [dict get $options --mode]
   set ::env(FLAT_CORNER) [dict get $options --corner]
   set ::env(FLAT_ESTIMATE) $estimate
-  set ::env(FLAT_EXTRA_SDC) [expr {[dict exists $options --sdc] ? [dict get $options --sdc] : ""}]
   set status [catch {exec sta -no_init -no_splash -exit -threads [dict get $options --threads] [info script] \
     >@ stdout 2>@ stderr} message outcome]
   if {$status} {
@@ -32,7 +30,6 @@ if {[info commands ::sta::worst_slack_cmd] eq ""} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set estimate $::env(FLAT_ESTIMATE)
-set extra_sdc $::env(FLAT_EXTRA_SDC)
 set suffix [expr {$estimate ? " (estimate without parasitics)" : ""}]
 
 # Final netlists and parasitics of both levels, as sign-off extracted them
@@ -59,9 +56,6 @@ set needed [list $tile_netlist $top_netlist $sdc]
 if {!$estimate} {
   lappend needed $tile_spef $top_spef
 }
-if {$extra_sdc ne ""} {
-  lappend needed $extra_sdc
-}
 set libraries {}
 foreach vt {LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -83,6 +77,7 @@ if {$failures} {
 }
 
 # DESIGN
+sta::suppress_msg 1212
 foreach library $libraries {
   read_liberty $library
 }
@@ -92,6 +87,7 @@ link_design fbf_top
 
 # The extraction may write a divider other than the netlist's, so each file is read with its own.
 proc read_parasitics {file args} {
+  set divider /
   set handle [open $file]
   while {[gets $handle line] >= 0} {
     if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
@@ -114,9 +110,6 @@ if {!$estimate} {
 
 set ::clock_tree_built 1
 source $sdc
-if {$extra_sdc ne ""} {
-  source $extra_sdc
-}
 set_propagated_clock [all_clocks]
 
 # PARASITICS

@@ -28,10 +28,11 @@ proc result {ok target text} {
 
 # DATABASES
 set blocks {}
+set missing {}
 foreach level {fbf_tile fbf_top} {
   set file build/flow/$level/$stage.odb
   if {![file readable $file]} {
-    result 0 "database $level" "no $file"
+    dict set missing $level "no $file"
     continue
   }
   set db [odb::dbDatabase_create]
@@ -64,6 +65,9 @@ if {[dict exists $blocks fbf_tile]} {
     [expr {100 * ($utilization_target - $utilization_band)}] [expr {100 * ($utilization_target + $utilization_band)}]]
   result [expr {[$die dx] == [$die dy]}] "tile outline" \
     [format "%.3f x %.3f um (square)" [um $block [$die dx]] [um $block [$die dy]]]
+} else {
+  result 0 "tile utilization" [dict get $missing fbf_tile]
+  result 0 "tile outline" [dict get $missing fbf_tile]
 }
 
 # TOP OUTLINE AND CHANNELS
@@ -103,10 +107,18 @@ if {[dict exists $blocks fbf_top]} {
     result [expr {$widest <= $channel_limit && $narrowest > 0}] "top channels" \
       [format "%.3f to %.3f um between tile columns and rows (at most %.0f)" $narrowest $widest $channel_limit]
   }
+} else {
+  result 0 "top outline" [dict get $missing fbf_top]
+  result 0 "top channels" [dict get $missing fbf_top]
 }
 
 # VT MIX AND REGISTER FANOUT
-foreach level [dict keys $blocks] {
+foreach level {fbf_tile fbf_top} {
+  if {![dict exists $blocks $level]} {
+    result 0 "slvt share $level" [dict get $missing $level]
+    result 0 "register fanout $level" [dict get $missing $level]
+    continue
+  }
   set block [dict get $blocks $level]
   set cells 0
   set slvt 0
