@@ -1,0 +1,113 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at SS (0.63 V,
+100 C) with 5% OCV and the SDC's uncertainty. Before the clock tree the
+clocks are ideal and the wires are estimated from placement. Hold, overflow
+and DRC are given only where the stage produces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - T0
+     - fbf_tile
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,631.6
+     - `first synthesis <first_synthesis.rst>`_
+   * - T-A
+     - fbf_tile
+     - placement
+     - -9.1
+     - -348.6
+     -
+     -
+     -
+     - 3,958.5
+     - `tile placement <tile_placement.rst>`_
+   * - T-B
+     - fbf_tile
+     - placement
+     - -4.7
+     - -154.7
+     -
+     -
+     -
+     -
+     - `tile placement <tile_placement.rst>`_
+   * - T-C
+     - fbf_tile
+     - placement
+     - -2.6
+     - -12.1
+     -
+     -
+     -
+     - 3,967.5
+     - `tile placement <tile_placement.rst>`_
+   * - P0
+     - fbf_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,541.6
+     - `first synthesis <first_synthesis.rst>`_
+   * - P1
+     - fbf_top
+     - placement
+     - -225.9
+     - -14,383
+     -
+     -
+     -
+     -
+     - `top placement <top_placement.rst>`_
+   * - P2
+     - fbf_top
+     - placement
+     - -0.3
+     - -0.3
+     -
+     -
+     -
+     -
+     - `top placement <top_placement.rst>`_
+   * - P3
+     - fbf_top
+     - placement
+     - -28.9
+     - -80.8
+     -
+     -
+     -
+     -
+     - `top placement <top_placement.rst>`_
+   * - P4
+     - fbf_top
+     - placement
+     - -16.3
+     - -16.3
+     -
+     -
+     -
+     - 4,806.7
+     - `top placement <top_placement.rst>`_
+
+The top's cell area counts its own standard cells and not the tiles.
