@@ -53,12 +53,11 @@ module fbf_top_tb;
   localparam int MAX_ERRORS = 12;
   localparam int STATUS_SWEEP = 128;
 
-  // Settling bounds for events that cross between the clocks. The
-  // specification gives no exact crossing delay, so a ring update may land
-  // anywhere up to SETTING_WINDOW after its update edge, and loaded may
-  // rise anywhere up to LOAD_WINDOW after both resets are released.
-  localparam real SETTING_WINDOW = 6 * CFG_PERIOD;
-  localparam real LOAD_WINDOW = 16 * CFG_PERIOD;
+  // Crossing bounds of the specification: a ring update lands within eight
+  // cfg_clk cycles of its update edge, and loaded rises within eight cfg_clk
+  // cycles of the later release.
+  localparam real SETTING_WINDOW = 8 * CFG_PERIOD;
+  localparam real LOAD_WINDOW = 8 * CFG_PERIOD;
   localparam real STATUS_SETTLE = 12 * CFG_PERIOD;
 
   string test_name;
