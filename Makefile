@@ -102,6 +102,12 @@ fbf_top-check: $(TOP)/place.odb
 top: fbf_top-place fbf_top-check
 
 # CONTINUOUS INTEGRATION
+# The test command: model self-check, function checks of both levels, the tile through global placement and the
+# early constraint checks, each logged under build/ci.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
 # The tile through global placement, its constraints, macros and supplies, and its floorplan and scan targets.
 ci-flow: $(TILE)/global.odb check-floorplan-fails check-constraints-fails
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TILE)/logs/check_floorplan.log

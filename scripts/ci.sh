@@ -32,10 +32,10 @@ finish() {
 
 # FUNCTION AND FLOW, SIDE BY SIDE
 start model python3 model/selfcheck.py
-start top_function signoff run signoff/fbf_top.toml --only lock,design,bench,mutants -j 3 --out "$log/signoff_fbf_top"
-start tile_function signoff run signoff/fbf_tile.toml --only lock,design,bench,mutants -j 3 --out "$log/signoff_fbf_tile"
-start tile_flow make ci-flow THREADS=6 CPUS=0-5
-start top_synth make fbf_top-synth THREADS=2 CPUS=6-7
+start top_function signoff run signoff/fbf_top.toml --only lock,design,bench,coverage,mutants -j 3 --out "$log/signoff_fbf_top"
+start tile_function signoff run signoff/fbf_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$log/signoff_fbf_tile"
+start tile_flow make ci-flow THREADS=6 CPUS="${CI_FLOW_CPUS:-0-5}"
+start top_synth make fbf_top-synth THREADS=2 CPUS="${CI_SYNTH_CPUS:-6-7}"
 finish model top_function tile_function tile_flow top_synth
 
 # CONSTRAINTS ON THE PLACED TILE AND THE SYNTHESIZED TOP
