@@ -67,3 +67,4 @@ status=$?
 grep '^FOUR STATE' "$out/sim.log"
 [ $status -eq 0 ] && ! grep -q 'FOUR STATE FAIL' "$out/sim.log" || fail "see $out/sim.log"
 grep -q '^FOUR STATE PASS' "$out/sim.log" || fail "no verdict in $out/sim.log"
+echo "FOUR STATE PASS $what"
