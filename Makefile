@@ -10,6 +10,10 @@ CPUS ?= 0-7
 export THREADS
 export LIBERTY_DIR := $(abspath $(BUILD))/liberty
 
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+PLATFORM_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
 OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS)
 YOSYS = taskset -c $(CPUS) yosys -q -c
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -51,20 +55,53 @@ $(TILE)/global.odb: $(TILE)/floorplan.odb $(TILE_COMMON) flow/lib/global_place.t
 $(TILE)/place.odb: $(TILE)/global.odb $(TILE_COMMON) flow/lib/place.tcl flow/fbf_tile/clock.tcl flow/fbf_tile/eco.tcl
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TILE)/logs/5_place.log
 
+$(TILE)/cts.odb: $(TILE)/place.odb $(TILE_COMMON) flow/lib/cts.tcl flow/fbf_tile/clock.tcl $(TILE_SDC)
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(TILE)/logs/6_cts.log
+
+$(TILE)/grt.odb: $(TILE)/cts.odb $(TILE_COMMON) flow/lib/global_route.tcl flow/fbf_tile/clock.tcl $(TILE_SDC)
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/global_route.tcl 2>&1 | tee $(TILE)/logs/7_global_route.log
+
+$(TILE)/route.odb: $(TILE)/grt.odb $(TILE_COMMON) flow/lib/detail_route.tcl
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(TILE)/logs/8_detail_route.log
+
+$(TILE)/final.odb: $(TILE)/route.odb $(TILE_COMMON) flow/lib/final.tcl $(TILE_SDC)
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log
+
+$(TILE)/final.gds: $(TILE)/final.odb flow/lib/stream.py
+	DESIGN=fbf_tile OUT_DIR=$(TILE) LEF_FILES="$(PLATFORM_LEFS)" GDS_FILES="$(PLATFORM_GDS)" \
+	  klayout -zz -r flow/lib/stream.py 2>&1 | tee $(TILE)/logs/10_stream.log
+
+$(TILE)/views/.written: $(TILE)/final.odb $(TILE_COMMON) flow/lib/abstract.tcl
+	mkdir -p $(TILE)/views
+	for corner in SS TT FF; do \
+	  LEVEL=fbf_tile OUT_DIR=$(TILE) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	    | tee $(TILE)/logs/11_views_$$corner.log || exit 1; \
+	done
+	cp $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.sdc $(TILE)/views/
+	touch $@
+
 $(TILE)/abstract/.written: $(TILE)/place.odb $(TILE_COMMON) flow/lib/abstract.tcl
 	mkdir -p $(TILE)/abstract
 	for corner in SS TT FF; do \
-	  LEVEL=fbf_tile OUT_DIR=$(TILE) CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(TILE)/logs/6_abstract_$$corner.log || exit 1; \
+	  LEVEL=fbf_tile OUT_DIR=$(TILE) VIEW_STAGE=place CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	    | tee $(TILE)/logs/6_abstract_$$corner.log || exit 1; \
 	done
 	touch $@
 
-.PHONY: fbf_tile-synth fbf_tile-scan fbf_tile-floorplan fbf_tile-global fbf_tile-place fbf_tile-abstract
+.PHONY: fbf_tile-synth fbf_tile-scan fbf_tile-floorplan fbf_tile-global fbf_tile-place fbf_tile-abstract fbf_tile-cts \
+  fbf_tile-grt fbf_tile-route fbf_tile-final fbf_tile-gds fbf_tile-views
 fbf_tile-synth: $(TILE)/synth.v
 fbf_tile-scan: $(TILE)/scan.odb
 fbf_tile-floorplan: $(TILE)/floorplan.odb
 fbf_tile-global: $(TILE)/global.odb
 fbf_tile-place: $(TILE)/place.odb
 fbf_tile-abstract: $(TILE)/abstract/.written
+fbf_tile-cts: $(TILE)/cts.odb
+fbf_tile-grt: $(TILE)/grt.odb
+fbf_tile-route: $(TILE)/route.odb
+fbf_tile-final: $(TILE)/final.odb
+fbf_tile-gds: $(TILE)/final.gds
+fbf_tile-views: $(TILE)/views/.written
 tile: fbf_tile-abstract
 
 # FBF_TOP

@@ -43,6 +43,14 @@ set legalize_displacement {500 100}
 set max_fanout 24
 set slvt_share_limit 0.35
 
+# CLOCK TREE AND REPAIR
+# The clock is routed on M4 and M5, which its wire estimate assumes.
+set clock_layers M4-M5
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25
+
 # TIMING
 set sdc_func constraints/fbf_tile.func.sdc
 set sdc_shift constraints/fbf_tile.shift.sdc

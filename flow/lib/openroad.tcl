@@ -31,9 +31,39 @@ proc read_platform {corner {vts {LVT SLVT}}} {
   }
 }
 
-proc load_stage {name corner} {
+# Slow and fast Liberty in one session, for repair after the clock tree. Timing models are never written from such a
+# session.
+proc read_platform_corners {corners} {
+  global tech_lef macro_lefs macro_liberty
+  suppress_message STA 1212
+  suppress_message PPL 70
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach vt {LVT SLVT} {
+    read_lef [cell_lef $vt]
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [glob $::env(LIBERTY_DIR)/asap7sc7p5t_*_{LVT,SLVT}_${corner}_nldm_*.lib] {
+      read_liberty -corner $corner $lib
+    }
+    if {[dict exists $macro_liberty $corner]} {
+      foreach lib [dict get $macro_liberty $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
+proc load_stage {name corners} {
   global out_dir
-  read_platform $corner
+  if {[llength $corners] > 1} {
+    read_platform_corners $corners
+  } else {
+    read_platform $corners
+  }
   read_db $out_dir/$name.odb
 }
 

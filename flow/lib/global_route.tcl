@@ -1,0 +1,46 @@
+source flow/lib/openroad.tcl
+
+load_stage cts {SS FF}
+set ::clock_tree_built 1
+read_flow_constraints
+set_platform_rc
+source flow/$::env(LEVEL)/clock.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
+set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+
+# GLOBAL ROUTE
+# Overflow stops the flow here, before detailed routing.
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/global_route_setup_before_repair.txt
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
+check_placement -verbose
+check_vt_share
+global_connect
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input_pin fanout} -digits 1 \
+  > $report_dir/global_route_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap input_pin fanout} -digits 1 \
+  > $report_dir/global_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/global_route_electrical.txt
+
+set handle [open $report_dir/global_route.txt w]
+report_cells $handle
+puts $handle [format "worst_slack_ps %.1f" [worst_slack_ps]]
+puts $handle [format "total_negative_slack_ps %.1f" [total_negative_slack_ps]]
+puts $handle [format "worst_hold_slack_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $handle
+
+save_stage grt
+write_guides $out_dir/route.guide
