@@ -77,7 +77,7 @@ $(TILE)/views/.written: $(TILE)/final.odb $(TILE_COMMON) flow/lib/abstract.tcl
 	  LEVEL=fbf_tile OUT_DIR=$(TILE) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
 	    | tee $(TILE)/logs/11_views_$$corner.log || exit 1; \
 	done
-	cp $(TILE)/final.v $(TILE)/final.spef $(TILE)/final.sdc $(TILE)/views/
+	for kind in v spef sdc; do cp $(TILE)/final.$$kind $(TILE)/views/fbf_tile.$$kind; done
 	touch $@
 
 $(TILE)/abstract/.written: $(TILE)/place.odb $(TILE_COMMON) flow/lib/abstract.tcl
@@ -102,14 +102,14 @@ fbf_tile-route: $(TILE)/route.odb
 fbf_tile-final: $(TILE)/final.odb
 fbf_tile-gds: $(TILE)/final.gds
 fbf_tile-views: $(TILE)/views/.written
-tile: fbf_tile-abstract
+tile: fbf_tile-gds fbf_tile-views
 
 # FBF_TOP
 TOP := $(BUILD)/fbf_top
 TOP_RTL ?= $(call rtl_files,fbf_top)
 TOP_SDC := constraints/fbf_top.func.sdc constraints/fbf_top.shift.sdc
 TOP_COMMON := flow/lib/openroad.tcl flow/lib/platform.tcl flow/fbf_top/setup.tcl
-TILE_VIEWS := $(TILE)/abstract
+TILE_VIEWS := $(TILE)/views
 TOP_ENV = LEVEL=fbf_top OUT_DIR=$(TOP) TILE_VIEWS=$(TILE_VIEWS)
 
 $(TOP)/synth.v: $(TOP_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/fbf_top/setup.tcl $(LIBERTY_DIR)/.expanded
@@ -128,15 +128,95 @@ $(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP_COMMON) flow/lib/global_place.tcl 
 $(TOP)/place.odb: $(TOP)/global.odb $(TOP_COMMON) flow/lib/place.tcl flow/fbf_top/clock.tcl flow/fbf_top/eco.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/place.tcl 2>&1 | tee $(TOP)/logs/5_place.log
 
-.PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check
+$(TOP)/cts.odb: $(TOP)/place.odb $(TOP_COMMON) flow/lib/cts.tcl flow/fbf_top/clock.tcl $(TOP_SDC)
+	$(TOP_ENV) $(OPENROAD) flow/lib/cts.tcl 2>&1 | tee $(TOP)/logs/6_cts.log
+
+$(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_COMMON) flow/lib/global_route.tcl flow/fbf_top/clock.tcl $(TOP_SDC)
+	$(TOP_ENV) $(OPENROAD) flow/lib/global_route.tcl 2>&1 | tee $(TOP)/logs/7_global_route.log
+
+$(TOP)/route.odb: $(TOP)/grt.odb $(TOP_COMMON) flow/lib/detail_route.tcl
+	$(TOP_ENV) $(OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_detail_route.log
+
+$(TOP)/final.odb: $(TOP)/route.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
+	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
+	DESIGN=fbf_top OUT_DIR=$(TOP) LEF_FILES="$(PLATFORM_LEFS) $(TILE_VIEWS)/fbf_tile.lef" \
+	  GDS_FILES="$(PLATFORM_GDS) $(TILE)/final.gds" klayout -zz -r flow/lib/stream.py 2>&1 | tee $(TOP)/logs/10_stream.log
+
+$(TOP)/views/.written: $(TOP)/final.odb $(TOP_COMMON) flow/lib/abstract.tcl
+	mkdir -p $(TOP)/views
+	for corner in SS TT FF; do \
+	  $(TOP_ENV) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	    | tee $(TOP)/logs/11_views_$$corner.log || exit 1; \
+	done
+	for kind in v spef sdc; do cp $(TOP)/final.$$kind $(TOP)/views/fbf_top.$$kind; done
+	touch $@
+
+.PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check \
+  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-final fbf_top-gds fbf_top-views
 fbf_top-synth: $(TOP)/synth.v
 fbf_top-scan: $(TOP)/scan.odb
 fbf_top-floorplan: $(TOP)/floorplan.odb
 fbf_top-global: $(TOP)/global.odb
 fbf_top-place: $(TOP)/place.odb
+fbf_top-cts: $(TOP)/cts.odb
+fbf_top-grt: $(TOP)/grt.odb
+fbf_top-route: $(TOP)/route.odb
+fbf_top-final: $(TOP)/final.odb
+fbf_top-gds: $(TOP)/final.gds
+fbf_top-views: $(TOP)/views/.written
 fbf_top-check: $(TOP)/place.odb
 	$(TOP_ENV) ODB=$(TOP)/place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log
-top: fbf_top-place fbf_top-check
+top: fbf_top-check fbf_top-gds fbf_top-views
+
+# PICTURES
+# Placed and routed layouts of both levels for the run records, each under 300 KB
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
+
+.PHONY: pictures
+pictures: runs/fbf_tile_place.png runs/fbf_tile_route.png runs/fbf_top_place.png runs/fbf_top_route.png
+
+runs/fbf_tile_place.png: $(TILE)/place.odb flow/lib/picture.tcl
+	LEVEL=fbf_tile OUT_DIR=$(TILE) STAGE=place PICTURE=$@ $(PICTURE)
+
+runs/fbf_tile_route.png: $(TILE)/final.odb flow/lib/picture.tcl
+	LEVEL=fbf_tile OUT_DIR=$(TILE) STAGE=final PICTURE=$@ $(PICTURE)
+
+runs/fbf_top_place.png: $(TOP)/place.odb flow/lib/picture.tcl
+	$(TOP_ENV) STAGE=place PICTURE=$@ $(PICTURE)
+
+runs/fbf_top_route.png: $(TOP)/final.odb flow/lib/picture.tcl
+	$(TOP_ENV) STAGE=final PICTURE=$@ $(PICTURE)
+
+# HAND-OFF
+# GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints of both levels in one folder
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(TILE)/final.gds $(TILE)/views/.written $(TOP)/final.gds $(TOP)/views/.written
+	rm -rf $(HANDOFF)
+	for level in fbf_tile fbf_top; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/views/$$level.{lef,v,spef,sdc} $(BUILD)/$$level/views/$${level}_{SS,TT,FF}.lib $(HANDOFF)/$$level/; \
+	done
+	ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Both levels from a clean build to GDS, the sign-off command on the tile and then the top, and the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) tile top handoff
+	status=0; \
+	taskset -c $(CPUS) signoff run signoff/fbf_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/fbf_tile || status=1; \
+	taskset -c $(CPUS) signoff run signoff/fbf_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fbf_top || status=1; \
+	$(MAKE) -k flat-timing scan-shift four-state targets || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # The test command: model self-check, function checks of both levels, the tile through global placement and the

@@ -33,7 +33,7 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set port_driver BUFx4_ASAP7_75t_L
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Cells kept out of mapping and repair. The fractional drives crowd the pins, DFFHQx4 has no scan twin, the scan
 # flops and clock gates enter only by the scan step and the RTL's wrappers, and latches serve nothing here.
