@@ -26,3 +26,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_cfg_in", "scan_cfg_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# In shift mode the functional ports keep their func budgets, and the ring
+# and scan ports carry the tester's 2 ns. In func mode the scan ports are
+# held by scan_en at 0 and keep a short budget of 300 ps.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
