@@ -33,67 +33,96 @@ module input_stage
   end
 
   // BURST STATE
-  logic                 burst_open;
-  logic                 beat_one;      // the next beat of an open burst is beat 1
-  logic [COUNT_W-1:0]   spectra;       // spectra completed in the open burst
-  logic                 long_enough;
-  logic [CHANNEL_W-1:0] channel;
+  // The burst state is registered one cycle late from the markers of the previous beat, and the current state is
+  // formed from both. The ports then meet only the last gates of each marker, to keep within the input budget.
+  logic                 was_open;         // burst_open of the previous cycle
+  logic                 was_beat_one;     // beat_one of the previous cycle
+  logic                 opened;           // in_sob accepted in the previous cycle
+  logic                 ignored;          // in_sob ignored in the previous cycle
+  logic                 stepped;          // beat of an open burst in the previous cycle
+  logic                 completed;        // spectrum completed in the previous cycle
+  logic                 port_eob;         // in_eob of the previous cycle
+  logic [COUNT_W-1:0]   spectra;          // spectra completed in the open burst before the previous cycle
+  logic                 count_high;       // spectra at MIN_SPECTRA - 1 or more
 
-  assign long_enough = spectra >= COUNT_W'(MIN_SPECTRA - 1);
+  logic burst_open;
+  logic beat_one;      // the next beat of an open burst is beat 1
+  logic spectrum_due;  // burst open and beat 1 due
+  logic image_due;     // in_eob on this beat closes an image
+  logic discard_due;   // in_eob on this beat discards the burst
+
+  assign burst_open = opened | (was_open & ~ignored & ~(completed & port_eob));
+  assign beat_one = opened | (was_beat_one ^ stepped);
+  assign spectrum_due = burst_open & beat_one;
+
+  // The count lags by one cycle. A closing beat never directly follows a completed spectrum, so only a restart in the
+  // previous cycle has to be masked.
+  assign image_due = spectrum_due & count_high & ~opened;
+  assign discard_due = spectrum_due & ~image_due;
 
   // PORT DECODE
-  // Only these few gates sit between the ports and the first registers, to keep within the input budget.
   logic sob_beat;
   logic sob_accepted;
   logic sob_ignored;
   logic burst_beat;
   logic spectrum_end;
-  logic burst_close;
   logic image_end;
 
   assign sob_beat = in_valid & in_sob;
   assign sob_accepted = sob_beat & loaded;
   assign sob_ignored = sob_beat & ~loaded;
   assign burst_beat = in_valid & ~in_sob & burst_open;
-  assign spectrum_end = burst_beat & beat_one;
-  assign burst_close = spectrum_end & in_eob;
-  assign image_end = burst_close & long_enough;
+  assign spectrum_end = in_valid & ~in_sob & spectrum_due;
+  assign image_end = in_valid & ~in_sob & in_eob & image_due;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      burst_open <= 1'b0;
-      beat_one <= 1'b0;
-      spectra <= '0;
+      opened <= 1'b0;
+      ignored <= 1'b0;
+      stepped <= 1'b0;
+      completed <= 1'b0;
+      was_open <= 1'b0;
+      was_beat_one <= 1'b0;
     end else begin
-      if (sob_beat) begin
-        burst_open <= loaded;
-      end else if (burst_close) begin
-        burst_open <= 1'b0;
-      end
-
-      if (sob_accepted) begin
-        beat_one <= 1'b1;
-      end else if (burst_beat) begin
-        beat_one <= ~beat_one;
-      end
-
-      if (sob_accepted) begin
-        spectra <= '0;
-      end else if (spectrum_end && spectra != '1) begin
-        spectra <= spectra + 1'b1;
-      end
+      opened <= sob_accepted;
+      ignored <= sob_ignored;
+      stepped <= burst_beat;
+      completed <= spectrum_end;
+      was_open <= burst_open;
+      was_beat_one <= beat_one;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (sob_accepted) begin
-      channel <= in_channel;
+    port_eob <= in_eob;
+  end
+
+  // SPECTRUM COUNT
+  logic [COUNT_W-1:0] spectra_next;
+
+  always_comb begin
+    spectra_next = spectra;
+    if (opened) begin
+      spectra_next = '0;
+    end else if (completed && spectra != '1) begin
+      spectra_next = spectra + 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      spectra <= '0;
+      count_high <= 1'b0;
+    end else begin
+      spectra <= spectra_next;
+      count_high <= spectra_next >= COUNT_W'(MIN_SPECTRA - 1);
     end
   end
 
   // MARKERS AND ACTIVE SHIFT
   // One copy for each tile row, each in its own register so that synthesis keeps them apart and no register
-  // drives more than four tiles.
+  // drives more than four tiles. The sob copy switches the shadow copy onto beam_shift, and the hold register keeps
+  // it from the next cycle on, so in_sob reaches no register enable.
   logic [ROWS-1:0]              row_valid;
   logic [ROWS-1:0]              row_sob;
   logic [ROWS-1:0]              row_eob;
@@ -103,45 +132,57 @@ module input_stage
     (* keep *) logic               valid;
     (* keep *) logic               sob;
     (* keep *) logic               eob;
-    (* keep *) logic [SHIFT_W-1:0] shift;
+    (* keep *) logic [SHIFT_W-1:0] shadow;   // shadow_shift of the previous cycle
+    (* keep *) logic [SHIFT_W-1:0] shift;    // active shift before the sob copy
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         valid <= 1'b0;
         sob <= 1'b0;
         eob <= 1'b0;
+        shadow <= '0;
         shift <= '0;
       end else begin
         valid <= sob_accepted | burst_beat;
         sob <= sob_accepted;
         eob <= image_end;
-        if (sob_accepted) begin
-          shift <= shadow_shift;
-        end
+        shadow <= shadow_shift;
+        shift <= row_shift[r];
       end
     end
 
     assign row_valid[r] = valid;
     assign row_sob[r] = sob;
     assign row_eob[r] = eob;
-    assign row_shift[r] = shift;
+    assign row_shift[r] = sob ? shadow : shift;
+  end
+
+  // BURST TAGS
+  logic [CHANNEL_W-1:0] port_channel;
+  logic [CHANNEL_W-1:0] channel;
+
+  always_ff @(posedge core_clk) begin
+    port_channel <= in_channel;
+    if (opened) begin
+      channel <= port_channel;
+    end
   end
 
   // TOP CONTROL COPIES
-  logic drop_burst;   // open burst discarded
-  logic drop_sob;     // in_sob ignored
+  logic drop_restart;   // open burst discarded by in_sob
+  logic drop_short;     // open burst closed too short
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       spectrum_done <= 1'b0;
       image_start <= 1'b0;
-      drop_burst <= 1'b0;
-      drop_sob <= 1'b0;
+      drop_restart <= 1'b0;
+      drop_short <= 1'b0;
     end else begin
       spectrum_done <= spectrum_end;
       image_start <= image_end;
-      drop_burst <= (sob_beat & burst_open) | (burst_close & ~long_enough);
-      drop_sob <= sob_ignored;
+      drop_restart <= sob_beat & burst_open;
+      drop_short <= in_valid & ~in_sob & in_eob & discard_due;
     end
   end
 
@@ -152,18 +193,19 @@ module input_stage
       discards <= '0;
     end else begin
       images <= images + TALLY_W'(image_start);
-      discards <= discards + TALLY_W'(drop_burst) + TALLY_W'(drop_sob);
+      discards <= discards + TALLY_W'(drop_restart) + TALLY_W'(drop_short) + TALLY_W'(ignored);
     end
   end
 
   // IMAGE TAGS
-  // Loaded one cycle after the closing beat. A new in_sob can come no earlier than that cycle, so the channel,
-  // count and active shift still belong to the closed burst.
+  // Loaded one cycle after the closing beat. A new in_sob can come no earlier than that cycle and reaches the channel
+  // and the active shift only later, so both still belong to the closed burst. The closing spectrum reaches the count
+  // only in the next cycle, so the count tag takes the count's next value.
   always_ff @(posedge core_clk) begin
     if (image_start) begin
       image_channel <= channel;
       image_shift <= row_shift[0];
-      image_count <= spectra;
+      image_count <= spectra_next;
     end
   end
 
