@@ -64,18 +64,21 @@ $(TILE)/grt.odb: $(TILE)/cts.odb $(TILE_COMMON) flow/lib/global_route.tcl flow/f
 $(TILE)/route.odb: $(TILE)/grt.odb $(TILE_COMMON) flow/lib/detail_route.tcl
 	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(TILE)/logs/8_detail_route.log
 
-$(TILE)/final.odb: $(TILE)/route.odb $(TILE_COMMON) flow/lib/final.tcl $(TILE_SDC)
-	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TILE)/logs/9_final.log
+$(TILE)/eco.odb: $(TILE)/route.odb $(TILE_COMMON) flow/lib/route_eco.tcl $(TILE_SDC)
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TILE)/logs/9_eco.log
+
+$(TILE)/final.odb: $(TILE)/eco.odb $(TILE_COMMON) flow/lib/final.tcl $(TILE_SDC)
+	LEVEL=fbf_tile OUT_DIR=$(TILE) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TILE)/logs/10_final.log
 
 $(TILE)/final.gds: $(TILE)/final.odb flow/lib/stream.py
 	DESIGN=fbf_tile OUT_DIR=$(TILE) LEF_FILES="$(PLATFORM_LEFS)" GDS_FILES="$(PLATFORM_GDS)" \
-	  klayout -zz -r flow/lib/stream.py 2>&1 | tee $(TILE)/logs/10_stream.log
+	  klayout -zz -r flow/lib/stream.py 2>&1 | tee $(TILE)/logs/11_stream.log
 
 $(TILE)/views/.written: $(TILE)/final.odb $(TILE_COMMON) flow/lib/abstract.tcl
 	mkdir -p $(TILE)/views
 	for corner in SS TT FF; do \
 	  LEVEL=fbf_tile OUT_DIR=$(TILE) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
-	    | tee $(TILE)/logs/11_views_$$corner.log || exit 1; \
+	    | tee $(TILE)/logs/12_views_$$corner.log || exit 1; \
 	done
 	for kind in v spef sdc; do cp $(TILE)/final.$$kind $(TILE)/views/fbf_tile.$$kind; done
 	touch $@
@@ -89,7 +92,7 @@ $(TILE)/abstract/.written: $(TILE)/place.odb $(TILE_COMMON) flow/lib/abstract.tc
 	touch $@
 
 .PHONY: fbf_tile-synth fbf_tile-scan fbf_tile-floorplan fbf_tile-global fbf_tile-place fbf_tile-abstract fbf_tile-cts \
-  fbf_tile-grt fbf_tile-route fbf_tile-final fbf_tile-gds fbf_tile-views
+  fbf_tile-grt fbf_tile-route fbf_tile-eco fbf_tile-final fbf_tile-gds fbf_tile-views
 fbf_tile-synth: $(TILE)/synth.v
 fbf_tile-scan: $(TILE)/scan.odb
 fbf_tile-floorplan: $(TILE)/floorplan.odb
@@ -99,6 +102,7 @@ fbf_tile-abstract: $(TILE)/abstract/.written
 fbf_tile-cts: $(TILE)/cts.odb
 fbf_tile-grt: $(TILE)/grt.odb
 fbf_tile-route: $(TILE)/route.odb
+fbf_tile-eco: $(TILE)/eco.odb
 fbf_tile-final: $(TILE)/final.odb
 fbf_tile-gds: $(TILE)/final.gds
 fbf_tile-views: $(TILE)/views/.written
@@ -137,24 +141,27 @@ $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_COMMON) flow/lib/global_route.tcl flow/fbf_
 $(TOP)/route.odb: $(TOP)/grt.odb $(TOP_COMMON) flow/lib/detail_route.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_detail_route.log
 
-$(TOP)/final.odb: $(TOP)/route.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
-	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/9_final.log
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_COMMON) flow/lib/route_eco.tcl $(TOP_SDC)
+	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log
+
+$(TOP)/final.odb: $(TOP)/eco.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
+	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/10_final.log
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
 	DESIGN=fbf_top OUT_DIR=$(TOP) LEF_FILES="$(PLATFORM_LEFS) $(TILE_VIEWS)/fbf_tile.lef" \
-	  GDS_FILES="$(PLATFORM_GDS) $(TILE)/final.gds" klayout -zz -r flow/lib/stream.py 2>&1 | tee $(TOP)/logs/10_stream.log
+	  GDS_FILES="$(PLATFORM_GDS) $(TILE)/final.gds" klayout -zz -r flow/lib/stream.py 2>&1 | tee $(TOP)/logs/11_stream.log
 
 $(TOP)/views/.written: $(TOP)/final.odb $(TOP_COMMON) flow/lib/abstract.tcl
 	mkdir -p $(TOP)/views
 	for corner in SS TT FF; do \
 	  $(TOP_ENV) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
-	    | tee $(TOP)/logs/11_views_$$corner.log || exit 1; \
+	    | tee $(TOP)/logs/12_views_$$corner.log || exit 1; \
 	done
 	for kind in v spef sdc; do cp $(TOP)/final.$$kind $(TOP)/views/fbf_top.$$kind; done
 	touch $@
 
 .PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check \
-  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-final fbf_top-gds fbf_top-views
+  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-final fbf_top-gds fbf_top-views
 fbf_top-synth: $(TOP)/synth.v
 fbf_top-scan: $(TOP)/scan.odb
 fbf_top-floorplan: $(TOP)/floorplan.odb
@@ -163,6 +170,7 @@ fbf_top-place: $(TOP)/place.odb
 fbf_top-cts: $(TOP)/cts.odb
 fbf_top-grt: $(TOP)/grt.odb
 fbf_top-route: $(TOP)/route.odb
+fbf_top-eco: $(TOP)/eco.odb
 fbf_top-final: $(TOP)/final.odb
 fbf_top-gds: $(TOP)/final.gds
 fbf_top-views: $(TOP)/views/.written

@@ -1,4 +1,4 @@
-include = "signoff/fbf_top.limits.toml"
+include = ["signoff/fbf_top.limits.toml", "signoff/fbf_top.power.toml"]
 design = "designs/fbf_top.json"
 patience = 4
 

@@ -56,6 +56,9 @@ set pin_groups {
   {south 0.56 0.90 {scan_in[*] scan_out[*]}}
 }
 
+# Bump points for the IR-drop analysis of sign-off
+set power_sources_file signoff/fbf_top.power.toml
+
 # PLACEMENT
 set place_density 0.55
 
@@ -64,6 +67,19 @@ set place_density 0.55
 set legalize_displacement {1000 200}
 set max_fanout 24
 set slvt_share_limit 0.35
+
+# CLOCK TREE AND REPAIR
+# The trunk and the flip-flop tree are routed on M5 to M7. The chain length sets the top's flip-flops against the
+# arrival at the tile flip-flops.
+set clock_layers M5-M7
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set flop_chain_buffer BUFx10_ASAP7_75t_SL
+set flop_chain_length 10
+set flop_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set hold_margin 10
+
+# ROUTING
+set routing_adjustment 0.25
 
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc

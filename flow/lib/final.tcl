@@ -1,6 +1,6 @@
 source flow/lib/openroad.tcl
 
-load_stage route SS
+load_stage eco SS
 
 # FILL
 filler_placement $fill_cells

@@ -9,6 +9,11 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
 
+# PORT BUFFERS
+set ports [buffer_bare_ports]
+puts "global route: [llength $ports] ports buffered"
+detailed_placement -max_displacement $legalize_displacement
+
 # GLOBAL ROUTE
 # Overflow stops the flow here, before detailed routing.
 pin_access

@@ -146,3 +146,37 @@ proc check_vt_share {} {
     error "SLVT share [format %.3f [expr {double($slvt) / $cells}]] is above $slvt_share_limit"
   }
 }
+
+# Every port but the clocks meets a buffer and nothing else. An input port whose net reaches anything but buffers
+# gets a buffer in front of all its loads, and an output port not driven by a buffer gets one after its driver.
+proc buffer_bare_ports {} {
+  global buffer_cell
+  set block [ord::get_db_block]
+  set skip {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend skip [sta::get_name $source]
+    }
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $skip} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match BUF* [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set name port_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell [lindex $buffer_cell 0] -net [$net getName] -location $location \
+      -buffer_name $name -net_name $name
+    lappend buffered [$bterm getName]
+  }
+  return $buffered
+}
