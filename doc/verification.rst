@@ -67,7 +67,8 @@ Coverage and mutants
 With the twelve runs, ``signoff run --only coverage,mutants`` measured 100%
 of lines and 100% of branches on both levels. The mutants caught were 30 of
 30 over all modules on both levels, 19 of 20 in the top's control logic and
-15 of 20 in the tile's.
+15 of 20 in the tile's. After the input stage was changed for timing
+(commit 07d4157) the top's run caught 30 of 30 and 18 of 20.
 
 The surviving control mutants change nothing that the top's ports can show,
 because the top never drives the tile in the way the mutant needs.
@@ -83,6 +84,8 @@ because the top never drives the tile in the way the mutant needs.
      - every tile state is restarted by the next ``sample_sob``, and a dump left in flight by a reset is overwritten before any drain, since the next image needs at least 512 cycles of input
    * - the beat 1 half of row bank 0 written in more cycles than needed
      - the extra writes fall only in cycles before bank 0's beat 1 lands or after its column reads end, so the bank holds the right rows whenever it is read
+   * - the ring side's ``dirty`` flag never cleared
+     - the ring then sends the same setting again after every transfer, and the core's shadow register takes the value it already holds
 
 These stay listed as survivors. They are not removed by changing the design
 or the draw.

@@ -110,4 +110,15 @@ and DRC are given only where the stage produces them.
      - 4,806.7
      - `top placement <top_placement.rst>`_
 
+   * - P5
+     - fbf_top
+     - placement, input stage changed
+     - +136.5 (port paths)
+     -
+     -
+     -
+     -
+     -
+     - `input stage port paths <input_stage_timing.rst>`_
+
 The top's cell area counts its own standard cells and not the tiles.
