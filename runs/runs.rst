@@ -109,7 +109,6 @@ and DRC are given only where the stage produces them.
      -
      - 4,806.7
      - `top placement <top_placement.rst>`_
-
    * - P5
      - fbf_top
      - placement, input stage changed
