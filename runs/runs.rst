@@ -109,6 +109,16 @@ and DRC are given only where the stage produces them.
      -
      - 4,806.7
      - `top placement <top_placement.rst>`_
+   * - T-D
+     - fbf_tile
+     - GDS, sign-off
+     - +21.0
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,307.0
+     - `tile routing <tile_route.rst>`_
    * - P5
      - fbf_top
      - placement, input stage changed
