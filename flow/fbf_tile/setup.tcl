@@ -49,7 +49,8 @@ set clock_layers M4-M5
 set hold_margin 10
 
 # ROUTING
-set routing_adjustment 0.25
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+set global_route_options {}
 
 # TIMING
 set sdc_func constraints/fbf_tile.func.sdc

@@ -152,8 +152,9 @@ proc build_clock_tree {} {
 
   # BALANCE
   # The tile flip-flops see the tile pin arrival plus the middle of the tile's own insertion range, read from the
-  # tile's slow view. A stripe whose mean arrival is short of that gets another chain buffer beside its tap, until
-  # it is within half a buffer delay.
+  # tile's slow view. While a stripe's mean arrival is later than that, every tile pin pair gets one more buffer in
+  # front, the same on all eight. Then each stripe that is early gets chain buffers beside its tap, until it is within
+  # half a buffer delay.
   set handle [open [lindex [dict get $macro_liberty SS] 0]]
   set text [read $handle]
   close $handle
@@ -162,7 +163,32 @@ proc build_clock_tree {} {
   estimate_parasitics -placement
   set tile_pins [get_pins -of_objects [get_nets clock_row*_pair*_out] -filter "direction == input"]
   set target [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
-  puts [format "clock balance: tile flip-flops at %.1f ps (tile %.1f to %.1f ps)" $target $tile_early $tile_late]
+  set latest [tcl::mathfunc::max {*}[lmap {stripe pins} $sinks {mean_arrival $pins}]]
+  set step 10.0
+  set delays 0
+  while {$latest - $target > $step / 2} {
+    for {set row 0} {$row < $tile_rows} {incr row} {
+      foreach pair {0 2} {
+        set first clock_row${row}_pair$pair
+        if {$delays} {
+          set first clock_row${row}_pair${pair}_delay[expr {$delays - 1}]
+        }
+        lassign [[$block findInst $first] getLocation] x y
+        clock_buffer $trunk_buffer clock_row${row}_pair${pair}_delay$delays [list $first/A] \
+          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+      }
+    }
+    incr delays
+    estimate_parasitics -placement
+    set before $target
+    set target [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
+    set step [expr {$target - $before}]
+    if {$step < 1.0} {
+      error "clock balance: a pair buffer adds only [format %.1f $step] ps to the tile pins"
+    }
+  }
+  puts [format "clock balance: tile flip-flops at %.1f ps (tile %.1f to %.1f ps), %d buffers before each pin pair" \
+    $target $tile_early $tile_late $delays]
 
   dict for {stripe pins} $sinks {
     set first clock_${stripe}_chain0

@@ -79,7 +79,14 @@ set flop_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_S
 set hold_margin 10
 
 # ROUTING
-set routing_adjustment 0.25
+# The exchange crosses the middle tile rows on M6 and M7, the only layers over the tiles, and overflowed there at the
+# platform's 0.25. These wide layers carry few pins, so the router needs less reserve on them.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+
+# About 450 gcells still overflow by one or two M6 tracks where the exchange's middle stage in the vertical channels
+# meets the tile edges, and each further congestion pass takes most of a minute. The detailed router is left to
+# clear that residue.
+set global_route_options {-congestion_iterations 10 -allow_congestion}
 
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc

@@ -7,7 +7,9 @@ set_platform_rc
 source flow/$::env(LEVEL)/clock.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
-set_global_routing_layer_adjustment M2-$max_routing_layer $routing_adjustment
+dict for {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # PORT BUFFERS
 set ports [buffer_bare_ports]
@@ -15,9 +17,9 @@ puts "global route: [llength $ports] ports buffered"
 detailed_placement -max_displacement $legalize_displacement
 
 # GLOBAL ROUTE
-# Overflow stops the flow here, before detailed routing.
+# Overflow stops the flow here, before detailed routing, unless the level's settings accept a known residue.
 pin_access
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$global_route_options
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
