@@ -73,3 +73,39 @@ load_ff = 5
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# CLOCK DOMAIN CROSSINGS
+# The configuration ring and the core meet only through request and acknowledge handshakes in both directions.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.loaded_reg", "u_config_ring.setting_ack_reg", "u_config_ring.setting_request_reg", "u_config_ring.status_ack_reg", "u_config_ring.status_request_reg"]
+reason = "handshake requests, acknowledges and the loaded flag, each taken by a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_config_ring.cfg_ready_reg"]
+reason = "the ring's out-of-reset flag, taken by a two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_core_sync.first_stage_reg"]
+reason = "asynchronous core reset, synchronized by its own two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_reset_sync.u_cfg_sync.first_stage_reg"]
+reason = "asynchronous ring reset, synchronized by its own two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.setting_hold[*]_reg"]
+to = ["u_config_ring.shadow_shift[*]_reg"]
+reason = "the setting is held while its request is raised and is loaded only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.status_hold[*]_reg"]
+to = ["u_config_ring.status[*]_reg"]
+reason = "the status is held until its acknowledge returns and is taken only after the request has passed its synchronizer"
