@@ -51,6 +51,7 @@ set hold_margin 10
 # ROUTING
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
 set global_route_options {}
+set repair_after_global_route 1
 
 # TIMING
 set sdc_func constraints/fbf_tile.func.sdc

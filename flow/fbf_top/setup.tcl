@@ -88,6 +88,10 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 # clear that residue.
 set global_route_options {-congestion_iterations 10 -allow_congestion}
 
+# Repair on global-route parasitics found 3,077 hold endpoints down to -127 ps and had not finished after 15
+# minutes, so the top goes to detailed routing with the repair of the clock-tree stage only.
+set repair_after_global_route 0
+
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc
 set sdc_shift constraints/fbf_top.shift.sdc

@@ -24,12 +24,15 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$glo
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/global_route_setup_before_repair.txt
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement -max_displacement $legalize_displacement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/global_route_hold_before_repair.txt
+if {$repair_after_global_route} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_displacement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_after_repair.rpt
+}
 check_placement -verbose
 check_vt_share
 global_connect
