@@ -129,5 +129,15 @@ and DRC are given only where the stage produces them.
      -
      -
      - `input stage port paths <input_stage_timing.rst>`_
+   * - P6
+     - fbf_top
+     - GDS
+     - +200.4
+     - 0
+     - -41.5
+     - 245 gcells, cleared by detailed route
+     - 0 (router)
+     -
+     - `top routing <top_route.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
