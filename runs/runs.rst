@@ -141,3 +141,5 @@ and DRC are given only where the stage produces them.
      - `top routing <top_route.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
+
+The project's own checks on the routed levels are in `own checks <own_checks.rst>`_.
