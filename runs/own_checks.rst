@@ -28,8 +28,8 @@ Four-state simulation
     FOUR STATE: core reset held 128 core_clk cycles, cfg reset 4 cfg_clk cycles, both released at 127.75 ns
     FOUR STATE PASS: out_valid, ring_out, scan_out and scan_cfg_out known for 64 cfg_clk cycles after reset
 
-The netlist run was made on the synthesized netlists of commit 829d4b4 and
-passed. It was not repeated on the frozen RTL's top netlist.
+The netlist run passed on the synthesized netlists made before commit
+07d4157. It was not repeated on the frozen RTL's top netlist.
 
 Not run yet
 -----------
