@@ -19,7 +19,7 @@ package fbf_bench_pkg;
     return table_im[m];
   endfunction
 
-  // COMPLEX HELPERS
+  // COMPLEX ARITHMETIC
   function automatic void w4_multiply(input int re, input int im, input int n,
                                       output int out_re, output int out_im);
     case (n % 4)
