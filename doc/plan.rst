@@ -554,7 +554,10 @@ Tile
 The tile is square and is sized for 58% final utilization. Its side is
 ``sqrt(A_scan x g / 0.58)``, where ``A_scan`` is the scan netlist's cell
 area and g = 1.2 allows for the clock tree and repair growth (1.16 to 1.24
-seen). Signal routing and power stay on M1 to M5. The grid is M1 and M2
+seen). The first scan netlist has 3,915 um2 of cells, which gives a core of
+90.72 um on the track grid and a die of 92.88 um. The routed tile grew by
+10% rather than 20%, so 58% calls for a core of about 86.5 um at the next
+outline. Signal routing and power stay on M1 to M5. The grid is M1 and M2
 rails under M5 straps, and the M5 straps are the tile's supply pins.
 
 .. list-table::
@@ -584,7 +587,9 @@ Top
 
 The top is near-square. Sixteen tiles, all R0, stand in a 4 x 4 array with
 12 um channels and a 15 um ring, so a 91 um tile gives
-``4 x 91 + 3 x 12 + 2 x 15 = 430`` um a side. Row r and column c hold tile
+``4 x 91 + 3 x 12 + 2 x 15 = 430`` um a side. With the 92.88 um tile die and
+tile origins on the 0.048 um track grid the top is 437.568 um square, with a
+ring of 15.024 um. Row r and column c hold tile
 ``4r + c``, with row 0 at the south and column 0 at the west. The input
 registers stand along the west edge, with the west pins ordered by tile row,
 and ``in_data`` crosses the array on M6. The exchange source stage stands in
