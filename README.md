@@ -83,5 +83,5 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 It runs the model's self-check, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile through global
 placement with the floorplan and constraint checks, and `signoff run
---early` on the placed tile and the synthesized top. It takes about 16
-minutes on 15 cores.
+--early` on the placed tile and the synthesized top. It took 13.6 minutes
+on 15 cores from a clean clone of commit 2bdd101.
