@@ -139,6 +139,16 @@ and DRC are given only where the stage produces them.
      - 0 (router)
      -
      - `top routing <top_route.rst>`_
+   * - P6-S
+     - fbf_top
+     - sign-off, timing and layout only
+     - -63.4
+     - -0.203 ns
+     - -99.4
+     -
+     -
+     -
+     - `top sign-off <top_signoff_partial.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 
