@@ -18,20 +18,22 @@ but the layout was built from the RTL before the input stage change of
 commit 07d4157, because a stale synthesis netlist was reused. Its hold
 slack at FF is negative and the clock arrivals of its own flip-flops spread
 far beyond the 100 ps skew budget (see `runs/top_route.rst`). Its figures
-below come from the flow's final stage, commit c5736fc. `make signoff`
+below come from `signoff run --only timing,layout` on the routed top of
+commit c5736fc (`runs/top_signoff_partial.rst`), and the clock figures from
+the flow's final stage. `make signoff`
 rebuilds every level from a clean checkout and is the next run to make.
 
 | target | limit | fbf_tile | fbf_top | source |
 |---|---|---|---|---|
-| core_clk at SS, setup slack | 1.0 ns, >= 0 | +21.0 ps | +200.4 ps (flow, extracted) | sign-off run |
-| hold slack, FF | >= 0 | +6.4 ps | -41.5 ps (flow, extracted) | sign-off run |
+| core_clk at SS, setup slack | 1.0 ns, >= 0 | +21.0 ps | -63.4 ps on 7 port paths (fixed in the frozen RTL, not yet laid out) | sign-off run |
+| hold slack, FF | >= 0 | +6.4 ps | -99.4 ps on 968 endpoints | sign-off run |
 | latency, sample to accumulator | 21 cycles, frozen at 19 | 19 | 19 | bench `latency` run, RTL and netlists |
 | throughput | 128 beams a cycle | 128 | 128 | bench `workload` run |
 | clock insertion, port to tile flip-flop | 595 ps | 185 ps from the tile pin | tile pins 238.5 ps, top flip-flops up to 653.1 ps (miss) | sign-off run, flat timing script |
 | skew | 100 ps | 31.8 ps | 414.6 ps (miss) | sign-off run, flat timing script |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.16% | not measured yet | sign-off run |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.16% | not computed, 78 cells without supply | sign-off run |
 | SLVT share | 35% | 1.6% | 1.6% | flow report |
-| fanout | 24 sinks | met | not measured yet | sign-off electrical |
+| fanout, slew, capacitance | 24 sinks, Liberty limits | met | fanout met, 573 pins over slew, 1 over capacitance | sign-off electrical |
 | tile utilization | 58%, square | 52.8%, 92.88 um square | | sign-off run |
 | top outline | near-square, channels at most 12 um | | 437.568 um square, 12 um channels | floorplan check |
 | cells | tile 56,000, top 34,000 | 26,494 | 23,254 | synthesis of the frozen RTL |
