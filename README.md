@@ -13,8 +13,8 @@ configuration ring.
 ## Status
 
 The tile is signed off: `signoff run signoff/fbf_tile.toml` gave
-`SIGNOFF PASS` on commit bad93c9. The top is **not signed off**. It is routed to GDS with no router violation,
-but the layout was built from the RTL before the input stage change of
+`SIGNOFF PASS` on commit bad93c9. The top is **not signed off**. It is
+routed to GDS with no router violation, but the layout was built from the RTL before the input stage change of
 commit 07d4157, because a stale synthesis netlist was reused. Its hold
 slack at FF is negative and the clock arrivals of its own flip-flops spread
 far beyond the 100 ps skew budget (see `runs/top_route.rst`). Its figures
@@ -27,10 +27,10 @@ rebuilds every level from a clean checkout and is the next run to make.
 |---|---|---|---|---|
 | core_clk at SS, setup slack | 1.0 ns, >= 0 | +21.0 ps | -63.4 ps on 7 port paths (fixed in the frozen RTL, not yet laid out) | sign-off run |
 | hold slack, FF | >= 0 | +6.4 ps | -99.4 ps on 968 endpoints | sign-off run |
-| latency, sample to accumulator | 21 cycles, frozen at 19 | 19 | 19 | bench `latency` run, RTL and netlists |
+| latency, sample to accumulator | 21 cycles, frozen at 19 | 19, RTL and both tile netlists | 19, RTL; netlists not simulated yet | bench `latency` run, gate simulation in the tile's sign-off |
 | throughput | 128 beams a cycle | 128 | 128 | bench `workload` run |
-| clock insertion, port to tile flip-flop | 595 ps | 185 ps from the tile pin | tile pins 238.5 ps, top flip-flops up to 653.1 ps (miss) | sign-off run, flat timing script |
-| skew | 100 ps | 31.8 ps | 414.6 ps (miss) | sign-off run, flat timing script |
+| clock insertion, port to tile flip-flop | 595 ps | 185 ps from the tile pin | tile pins 238.5 ps, top flip-flops up to 653.1 ps (miss) | tile sign-off run, top flow final stage; flat timing not run yet |
+| skew | 100 ps | 31.8 ps | 414.6 ps (miss) | tile sign-off run, top flow final stage |
 | static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.16% | not computed, 78 cells without supply | sign-off run |
 | SLVT share | 35% | 1.6% | 1.6% | flow report |
 | fanout, slew, capacitance | 24 sinks, Liberty limits | met | fanout met, 573 pins over slew, 1 over capacitance | sign-off electrical |
