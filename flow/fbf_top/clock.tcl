@@ -7,10 +7,11 @@ set_wire_rc -clock -layer M6
 # The trunk is built by hand. It climbs the central channel from the south port, splits into the channel below each
 # tile row and then into each tile's clock pin, with the same wire length and the same buffers on every branch.
 #
-# The top's own flip-flops stand in long stripes: the ring and channel below each tile row, the ring above the last
-# row, and the west and east rings. Each stripe gets its own tree, fed from the nearest trunk buffer through a short
-# chain, because one tree over the whole die wanders around the tiles. Once the trees are built, each chain grows
-# until its stripe's mean arrival meets the mean arrival at the tile flip-flops.
+# The top's own flip-flops stand in the channels and the ring. They are split into segments, one for each horizontal
+# channel and one for each vertical channel beside each tile row, and each segment gets its own tree, fed from its
+# row's trunk buffer through a chain along the channels, because one tree over the whole die wanders around the tiles
+# and a tree over several channels puts its buffers over tiles, from where legalization moves them far. Once the
+# trees are built, each chain grows until its segment's mean arrival meets the mean arrival at the tile flip-flops.
 
 # One buffer of the tree at x y (um), in front of the given load pins. insert_buffer appends a number to the names
 # that it is given, so the buffer and its output net are renamed.
@@ -33,7 +34,8 @@ proc mean_arrival {pins} {
 }
 
 proc build_clock_tree {} {
-  global tile_rows tile_columns tile_ring trunk_buffer flop_chain_buffer flop_tree_buffers macro_liberty
+  global tile_rows tile_columns trunk_buffer flop_chain_buffer flop_tree_buffers min_segment_sinks chain_spacing \
+    clock_balance_rounds
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set die_width [ord::dbu_to_microns [$die dx]]
@@ -75,141 +77,401 @@ proc build_clock_tree {} {
   clock_buffer $trunk_buffer clock_centre {clock_rows01/A clock_rows23/A} $middle $centre_y
   clock_buffer $trunk_buffer clock_root {clock_centre/A} $middle [expr {[lindex $row_y 0] - 2.0}]
 
-  # STRIPES
-  # Each stripe lists its trunk tap and the point where its chain ends. A flip-flop joins the west or east ring by
-  # its x and otherwise the horizontal stripe nearest to it.
-  set ring_middle [expr {$tile_ring / 2}]
-  set stripes [dict create \
-    west [list clock_centre $ring_middle [expr {$die_height / 2}]] \
-    east [list clock_centre [expr {$die_width - $ring_middle}] [expr {$die_height / 2}]] \
-    north [list clock_row3 $middle [expr {$die_height - $ring_middle}]]]
-  for {set row 0} {$row < $tile_rows} {incr row} {
-    dict set stripes row$row [list clock_row$row $middle [lindex $row_y $row]]
-  }
+  # SEGMENTS
+  # The top's flip-flops stand in the channels and the ring. Each half of each horizontal channel (the south ring, the
+  # channels between tile rows and the north ring) is one segment, and each vertical channel (the west ring, the channels
+  # between tile columns and the east ring) is cut at the tile rows into one segment a row. A flip-flop joins the
+  # segment that holds it, so that each segment's tree lies in one channel and its buffers need not be legalized out of
+  # a tile. A segment of fewer than min_segment_sinks flip-flops joins the horizontal channel nearest to it.
   set members {}
   foreach iterm [$clock_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "clock_root"} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    if {$x < $tile_ring} {
-      set stripe west
-    } elseif {$x > $die_width - $tile_ring} {
-      set stripe east
-    } else {
-      set stripe north
-      set best [expr {abs($y - ($die_height - $ring_middle))}]
-      for {set row 0} {$row < $tile_rows} {incr row} {
-        if {abs($y - [lindex $row_y $row]) < $best} {
-          set best [expr {abs($y - [lindex $row_y $row])}]
-          set stripe row$row
+    set box [[$iterm getInst] getBBox]
+    dict lappend members [channel_segment [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] $iterm
+  }
+  dict for {segment iterms} $members {
+    if {[string index $segment 0] ne "v" || [llength $iterms] >= $min_segment_sinks} continue
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set best ""
+      for {set channel 0} {$channel <= $tile_rows} {incr channel} {
+        set distance [expr {abs($y - [horizontal_channel_y $channel])}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest h$channel[expr {$x < $middle ? "w" : "e"}]
         }
       }
+      dict lappend members $nearest $iterm
     }
-    dict lappend members $stripe $iterm
+    dict unset members $segment
   }
 
-  # Each stripe's chain runs from its tap to its end point with a buffer every 60 um or so, and its flip-flops move
-  # onto the last buffer.
+  # Each segment's chain starts at its row's trunk buffer in the central channel, runs along the horizontal channel
+  # and then up its vertical channel, with a buffer every chain_spacing um or so, and ends at the centre of its
+  # flip-flops, which move onto the last buffer. The north ring's chain climbs the central channel from the top row's
+  # buffer. The chain's buffers are the trunk's, for a short insertion delay to the far rings, but the last, which
+  # drives the segment's tree, is a cell that the tree builder does not use, since it skips a net driven by its own.
   set roots {}
-  set sinks {}
-  dict for {stripe iterms} $members {
-    lassign [dict get $stripes $stripe] tap end_x end_y
+  dict for {segment iterms} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      set sum_y [expr {$sum_y + [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
+    if {[regexp {^h(\d+)[we]$} $segment -> channel]} {
+      set row [expr {min($channel, $tile_rows - 1)}]
+      set channel_y [horizontal_channel_y $channel]
+      set waypoints [list $middle $channel_y $centre_x $channel_y]
+    } else {
+      regexp {^v(\d+)_r(\d+)$} $segment -> column row
+      set channel_x [vertical_channel_x $column]
+      set channel_y [horizontal_channel_y $row]
+      set waypoints [list $middle $channel_y $channel_x $channel_y $channel_x $centre_y]
+    }
+    set tap clock_row$row
     lassign [[$block findInst $tap] getLocation] tap_x tap_y
-    set tap_x [ord::dbu_to_microns $tap_x]
-    set tap_y [ord::dbu_to_microns $tap_y]
-    set count [expr {max(2, int(ceil((abs($end_x - $tap_x) + abs($end_y - $tap_y)) / 60.0)))}]
-    set net [odb::dbNet_create $block clock_${stripe}_root]
+    set waypoints [linsert $waypoints 0 [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+    set length [polyline_length $waypoints]
+    set count [expr {max(2, int(ceil($length / $chain_spacing)) + 1)}]
+
+    set net [odb::dbNet_create $block clock_${segment}_root]
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
     }
     lappend roots [$net getName]
-    dict set sinks $stripe [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
     for {set i [expr {$count - 1}]} {$i >= 0} {incr i -1} {
-      set fraction [expr {double($i) / ($count - 1)}]
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $flop_chain_buffer] clock_${stripe}_chain$i]
-      $inst setLocation [ord::microns_to_dbu [expr {$tap_x + ($end_x - $tap_x) * $fraction}]] \
-        [ord::microns_to_dbu [expr {$tap_y + ($end_y - $tap_y) * $fraction}]]
+      lassign [polyline_point $waypoints [expr {$length * $i / ($count - 1)}]] x y
+      set cell [expr {$i == $count - 1 ? $flop_chain_buffer : $trunk_buffer}]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clock_${segment}_chain$i]
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
       [$inst findITerm Y] connect $net
       if {$i > 0} {
-        set net [odb::dbNet_create $block clock_${stripe}_hop$i]
+        set net [odb::dbNet_create $block clock_${segment}_hop$i]
       } else {
         set net [[[$block findInst $tap] findITerm Y] getNet]
       }
       [$inst findITerm A] connect $net
     }
+    puts [format "clock segment %s: %d flip-flops, chain of %d buffers over %.0f um" \
+      $segment [llength $iterms] $count $length]
   }
   global_connect
 
-  # Tree for each stripe and for cfg_clk. The tree builder skips a net whose driver is one of its own buffer cells,
+  # Tree for each segment and for cfg_clk. The tree builder skips a net whose driver is one of its own buffer cells,
   # so the chains use a cell that is not on its list. Its repair of long clock nets stays off, since it would buffer
   # the trunk unevenly.
   lappend roots [[[$block findBTerm cfg_clk] getNet] getName]
   clock_tree_synthesis -clk_nets $roots -root_buf [lindex $flop_tree_buffers end] -buf_list $flop_tree_buffers \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none
 
-  # BALANCE
-  # The tile flip-flops see the tile pin arrival plus the middle of the tile's own insertion range, read from the
-  # tile's slow view. While a stripe's mean arrival is later than that, every tile pin pair gets one more buffer in
-  # front, the same on all eight. Then each stripe that is early gets chain buffers beside its tap, until it is within
-  # half a buffer delay.
+  # Balanced on placement estimates here, and again on global-route parasitics in the global-route stage
+  balance_clock_tree {estimate_parasitics -placement} $clock_balance_rounds
+}
+
+# CHANNEL GEOMETRY
+# Tile rows and columns as {low high} in um, from the placed tiles, read once a session
+proc tile_bands {} {
+  global tile_rows tile_columns tile_band_cache
+  if {[info exists tile_band_cache]} {
+    return $tile_band_cache
+  }
+  set block [ord::get_db_block]
+  set rows {}
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    regexp {\[(\d+)} [$inst getName] -> index
+    set box [$inst getBBox]
+    dict set rows [expr {$index / $tile_columns}] \
+      [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    dict set columns [expr {$index % $tile_columns}] \
+      [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+  set tile_band_cache [list [lmap row [lsort -integer [dict keys $rows]] {dict get $rows $row}] \
+    [lmap column [lsort -integer [dict keys $columns]] {dict get $columns $column}]]
+  return $tile_band_cache
+}
+
+# Centre of horizontal channel k (0 is the south ring, tile_rows the north ring), or of vertical channel k (0 is the
+# west ring)
+proc channel_centre {bands k extent} {
+  set low [expr {$k == 0 ? 0.0 : [lindex $bands [expr {$k - 1}] 1]}]
+  set high [expr {$k == [llength $bands] ? $extent : [lindex $bands $k 0]}]
+  return [expr {($low + $high) / 2}]
+}
+
+proc horizontal_channel_y {k} {
+  lassign [tile_bands] rows
+  return [channel_centre $rows $k [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]]
+}
+
+proc vertical_channel_x {k} {
+  lassign [tile_bands] - columns
+  return [channel_centre $columns $k [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]]
+}
+
+# Segment that holds the point x y: hKw or hKe in the west or east half of horizontal channel K, or vC_rR in vertical
+# channel C beside tile row R. A point over a tile, which placement does not allow, goes to the nearer vertical
+# channel.
+proc channel_segment {x y} {
+  lassign [tile_bands] rows columns
+  set row -1
+  set channel 0
+  foreach band $rows {
+    lassign $band low high
+    if {$y >= $high} {
+      incr channel
+    } elseif {$y >= $low} {
+      set row $channel
+    }
+  }
+  if {$row < 0} {
+    set middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]] / 2}]
+    return h$channel[expr {$x < $middle ? "w" : "e"}]
+  }
+  set column 0
+  foreach band $columns {
+    lassign $band low high
+    if {$x < $low} {
+      break
+    }
+    if {$x < $high} {
+      if {$x - $low >= $high - $x} {
+        incr column
+      }
+      break
+    }
+    incr column
+  }
+  return v${column}_r$row
+}
+
+# Length of a polyline given as x y pairs, and the point at a distance along it
+proc polyline_length {points} {
+  set length 0.0
+  for {set i 2} {$i < [llength $points]} {incr i 2} {
+    lassign [lrange $points [expr {$i - 2}] [expr {$i + 1}]] x0 y0 x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc polyline_point {points distance} {
+  for {set i 2} {$i < [llength $points]} {incr i 2} {
+    lassign [lrange $points [expr {$i - 2}] [expr {$i + 1}]] x0 y0 x1 y1
+    set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $step || $i == [llength $points] - 2} {
+      set fraction [expr {$step > 0 ? min(1.0, $distance / $step) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set distance [expr {$distance - $step}]
+  }
+  return [lrange $points end-1 end]
+}
+
+# Clock pins of the flip-flops below a segment's root net, found through the tree's buffers in the database and
+# taken from the timer by the names of their nets, which the tree builder gives without special characters
+proc segment_sinks {net_name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        set registers 1
+      } elseif {[set output [$inst findITerm Y]] ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+    if {$registers} {
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input" &&
+            [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isSequential]} {
+          lappend sinks $pin
+        }
+      }
+    }
+  }
+  if {![llength $sinks]} {
+    error "clock segment $net_name reaches no flip-flop"
+  }
+  return $sinks
+}
+
+# BALANCE
+# The tile flip-flops see the tile pin arrival plus the middle of the tile's own insertion range, read from the
+# tile's slow view. Each round reads the arrivals with the parasitics that the estimate command gives, and sets the
+# common target as early as the delay buffers already in place allow: no segment and no tile pin pair can come earlier
+# than with all its delay buffers removed. Each segment then gets or loses buffers beside its trunk tap, and the tile
+# pin pairs, the same on all eight, as many as the distance to the target over the last measured delay of one such
+# buffer. Each round runs the commands in before_change and after_change around its edits, which legalize and route
+# the new buffers where the stage needs it.
+proc balance_clock_tree {estimate rounds {before_change {}} {after_change {}}} {
+  global tile_rows tile_columns trunk_buffer flop_chain_buffer macro_liberty
+  set block [ord::get_db_block]
   set handle [open [lindex [dict get $macro_liberty SS] 0]]
   set text [read $handle]
   close $handle
   regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"} $text -> tile_early
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"} $text -> tile_late
-  estimate_parasitics -placement
-  set tile_pins [get_pins -of_objects [get_nets clock_row*_pair*_out] -filter "direction == input"]
-  set target [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
-  set latest [tcl::mathfunc::max {*}[lmap {stripe pins} $sinks {mean_arrival $pins}]]
-  set step 10.0
-  set delays 0
-  while {$latest - $target > $step / 2} {
-    for {set row 0} {$row < $tile_rows} {incr row} {
-      foreach pair {0 2} {
-        set first clock_row${row}_pair$pair
-        if {$delays} {
-          set first clock_row${row}_pair${pair}_delay[expr {$delays - 1}]
+  set tile_offset [expr {($tile_early + $tile_late) / 2}]
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[regexp {^clock_(.+)_root$} [$net getName] -> segment]} {
+      dict set sinks $segment [segment_sinks [$net getName]]
+    }
+  }
+  set tile_pins {}
+  set pairs {}
+  for {set row 0} {$row < $tile_rows} {incr row} {
+    foreach pair {0 2} {
+      lappend pairs clock_row${row}_pair$pair
+      foreach pin [get_pins -of_objects [get_nets clock_row${row}_pair${pair}_out]] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend tile_pins $pin
         }
-        lassign [[$block findInst $first] getLocation] x y
-        clock_buffer $trunk_buffer clock_row${row}_pair${pair}_delay$delays [list $first/A] \
-          [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
       }
     }
-    incr delays
-    estimate_parasitics -placement
-    set before $target
-    set target [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
-    set step [expr {$target - $before}]
-    if {$step < 1.0} {
-      error "clock balance: a pair buffer adds only [format %.1f $step] ps to the tile pins"
-    }
   }
-  puts [format "clock balance: tile flip-flops at %.1f ps (tile %.1f to %.1f ps), %d buffers before each pin pair" \
-    $target $tile_early $tile_late $delays]
+  if {[llength $tile_pins] != $tile_rows * $tile_columns} {
+    error "clock balance: [llength $tile_pins] tile clock pins found"
+  }
+  set pair_step 17.0
+  set chain_step 18.0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    {*}$estimate
+    set target [expr {[mean_arrival $tile_pins] + $tile_offset}]
+    set arrivals [dict map {segment pins} $sinks {mean_arrival $pins}]
+    set pair_count [delay_count [lindex $pairs 0]]
+    set goal [expr {$target - $pair_count * $pair_step}]
+    dict for {segment arrival} $arrivals {
+      set goal [expr {max($goal, $arrival - [delay_count clock_${segment}_chain0] * $chain_step)}]
+    }
+    set pair_change [expr {max(-$pair_count, int(round(($goal - $target) / $pair_step)))}]
+    set new_target [expr {$target + $pair_change * $pair_step}]
+    set chain_changes [dict map {segment arrival} $arrivals {
+      expr {max(-[delay_count clock_${segment}_chain0], int(round(($new_target - $arrival) / $chain_step)))}
+    }]
+    puts [format "clock balance round %d: tile flip-flops at %.1f ps, %+d buffers before each tile pin pair" \
+      $round $target $pair_change]
+    dict for {segment arrival} $arrivals {
+      puts [format "  %-8s %5d flip-flops at %.1f ps, %+d chain buffers" \
+        $segment [llength [dict get $sinks $segment]] $arrival [dict get $chain_changes $segment]]
+    }
+    if {!$pair_change && ![llength [lsearch -all -not -exact [dict values $chain_changes] 0]]} {
+      break
+    }
+    set before_pins [mean_arrival $tile_pins]
+    set before_arrivals $arrivals
+    unset_dont_touch [get_cells clock_*]
+    {*}$before_change
+    # Insertions first: the resizer refuses to insert once removals have left nets without parasitics (EST-0104).
+    foreach sign {1 -1} {
+      if {$pair_change * $sign > 0} {
+        foreach pair $pairs {
+          change_delay_buffers $pair $trunk_buffer $pair_change
+        }
+      }
+      dict for {segment change} $chain_changes {
+        if {$change * $sign > 0} {
+          change_delay_buffers clock_${segment}_chain0 $flop_chain_buffer $change
+        }
+      }
+    }
+    global_connect
+    {*}$after_change
 
-  dict for {stripe pins} $sinks {
-    set first clock_${stripe}_chain0
-    lassign [[$block findInst $first] getLocation] x y
-    set step 15.0
-    set added 0
-    set arrival [mean_arrival $pins]
-    while {$target - $arrival > $step / 2} {
-      set name [clock_buffer $flop_chain_buffer clock_${stripe}_delay$added [list $first/A] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      set first $name
-      estimate_parasitics -placement
-      set before $arrival
-      set arrival [mean_arrival $pins]
-      set step [expr {$arrival - $before}]
-      incr added
-      if {$step < 1.0} {
-        error "clock balance: a chain buffer adds only [format %.1f $step] ps to $stripe"
+    # The delay of one buffer, measured over this round's changes
+    {*}$estimate
+    if {$pair_change} {
+      set pair_step [expr {max(1.0, ([mean_arrival $tile_pins] - $before_pins) / $pair_change)}]
+    }
+    set gains {}
+    dict for {segment change} $chain_changes {
+      if {$change} {
+        lappend gains [expr {([mean_arrival [dict get $sinks $segment]] - [dict get $before_arrivals $segment]) \
+          / $change}]
       }
     }
-    puts [format "clock balance: %s %d flip-flops at %.1f ps, %d buffers added" $stripe [llength $pins] $arrival $added]
+    if {[llength $gains]} {
+      set chain_step [expr {max(1.0, [tcl::mathop::+ {*}$gains] / [llength $gains])}]
+    }
+    puts [format "clock balance round %d: a pair buffer adds %.1f ps, a chain buffer %.1f ps" \
+      $round $pair_step $chain_step]
   }
+  set target [expr {[mean_arrival $tile_pins] + $tile_offset}]
+  set offsets [lmap {segment pins} $sinks {expr {[mean_arrival $pins] - $target}}]
+  puts [format "clock balance: tile flip-flops at %.1f ps, segment means from %+.1f to %+.1f ps of it" $target \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   set_dont_touch [get_cells clock_*]
+}
+
+# Number of delay buffers in front of the named buffer
+proc delay_count {first} {
+  set block [ord::get_db_block]
+  set count 0
+  while {[$block findInst ${first}_delay$count] ne "NULL"} {
+    incr count
+  }
+  return $count
+}
+
+# Adds buffers in front of the named buffer and the delay buffers already in front of it, beside it, or removes the
+# farthest of those delay buffers
+proc change_delay_buffers {first cell change} {
+  set block [ord::get_db_block]
+  for {set i 0} {$i < $change} {incr i} {
+    set count [delay_count $first]
+    set before [expr {$count ? "${first}_delay[expr {$count - 1}]" : $first}]
+    lassign [[$block findInst $before] getLocation] x y
+    clock_buffer $cell ${first}_delay$count [list $before/A] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+  }
+  for {set i 0} {$i > $change} {incr i -1} {
+    set count [delay_count $first]
+    if {!$count} {
+      error "clock balance: no delay buffer in front of $first to remove"
+    }
+    remove_clock_buffer ${first}_delay[expr {$count - 1}]
+  }
+}
+
+# Removes a buffer from the database and joins its loads to its input net. With incremental global routing on, the
+# router marks the changed nets and routes them again once at the end, where the resizer's remove_buffers would route
+# them again after every single buffer.
+proc remove_clock_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# After global routing: the balance again, on global-route parasitics, with the changed buffers legalized and routed
+proc clock_after_global_route {} {
+  global clock_balance_rounds legalize_displacement
+  balance_clock_tree {estimate_parasitics -global_routing} $clock_balance_rounds {global_route -start_incremental} \
+    [list apply {{displacement} {
+      detailed_placement -max_displacement $displacement
+      global_route -end_incremental
+    }} $legalize_displacement]
 }

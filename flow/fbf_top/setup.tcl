@@ -69,12 +69,16 @@ set max_fanout 24
 set slvt_share_limit 0.35
 
 # CLOCK TREE AND REPAIR
-# The trunk and the flip-flop tree are routed on M5 to M7. The chain length sets the top's flip-flops against the
-# arrival at the tile flip-flops.
+# The trunk and the flip-flop tree are routed on M5 to M7. Delay buffers on the segment chains and before the tile pin
+# pairs set the top's flip-flops against the arrival at the tile flip-flops, in up to three rounds on placement
+# estimates and three on global-route parasitics. A segment of fewer flip-flops than a tree's cluster joins a
+# horizontal channel.
 set clock_layers M5-M7
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set flop_chain_buffer BUFx10_ASAP7_75t_SL
-set flop_chain_length 10
+set chain_spacing 90.0
+set min_segment_sinks 16
+set clock_balance_rounds 3
 set flop_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set hold_margin 10
 
@@ -88,9 +92,12 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 # clear that residue.
 set global_route_options {-congestion_iterations 10 -allow_congestion}
 
-# Repair on global-route parasitics found 3,077 hold endpoints down to -127 ps and had not finished after 15
-# minutes, so the top goes to detailed routing with the repair of the clock-tree stage only.
-set repair_after_global_route 0
+# The clock segments are balanced again on global-route parasitics, and design and timing repair follow on them.
+set repair_after_global_route 1
+
+# The routed top's slew, capacitance and hold are repaired once more on extracted parasitics, and the changed nets
+# routed again.
+set repair_after_route 1
 
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc

@@ -21,6 +21,12 @@ detailed_placement -max_displacement $legalize_displacement
 pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose {*}$global_route_options
 
+# CLOCK ON ROUTED PARASITICS
+# A level whose clock tree is built by hand balances it again here.
+if {[llength [info procs clock_after_global_route]]} {
+  clock_after_global_route
+}
+
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 5 -digits 1 > $report_dir/global_route_setup_before_repair.txt

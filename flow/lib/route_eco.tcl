@@ -1,16 +1,42 @@
 source flow/lib/openroad.tcl
 
-load_stage route SS
+# A level that repairs timing on the routed database loads the slow and the fast corner; the others only the slow.
+if {![info exists repair_after_route]} {
+  set repair_after_route 0
+}
+load_stage route [expr {$repair_after_route ? {SS FF} : {SS}}]
 set ::clock_tree_built 1
 read_flow_constraints
 set_platform_rc
 source flow/$::env(LEVEL)/clock.tcl
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
-
-# PORT BUFFERS
-# A port that meets logic directly gets its buffer on the routed database. Only the new buffers may move, so every
-# other cell is locked while they are legalized.
 set block [ord::get_db_block]
+
+# Each signal net's pins with their cells' masters and places, to find the nets that the ECO changes
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+set signatures {}
+foreach net [signal_nets] {
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+# Only new and resized cells may move, so every other cell is locked while they are legalized.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -18,34 +44,55 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
+
+# PORT BUFFERS
+# A port that meets logic directly gets its buffer on the routed database.
 set ports [buffer_bare_ports]
 puts "route eco: [llength $ports] ports buffered: $ports"
 
-if {[llength $ports]} {
-  global_route -start_incremental
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+# TIMING REPAIR ON EXTRACTED PARASITICS
+# The routed wires are extracted and read for both corners. Slew and capacitance are repaired first and hold after,
+# with the hold margin of the earlier stages, since the routed clock can differ from its estimate.
+if {$repair_after_route} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/route_eco_before.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/route_eco_before.spef
   }
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/route_eco_hold_before.txt
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/route_eco_electrical_before.txt
+  set_dont_use $dont_use_cells
+  repair_design
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_timing -setup -repair_tns 100
+}
 
-  # The nets of the new buffers lose their old wires and are routed again.
-  foreach inst [$block getInsts] {
-    if {![string match port_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
-  detailed_route -output_drc $report_dir/route_eco_drc.rpt -verbose 1
-  check_antennas -report_file $report_dir/route_eco_antennas.txt
-} else {
-  foreach inst $locked {
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 
+# Every net whose pins, cells or places changed loses its wires and is routed again.
+set changed 0
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  incr changed
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "route eco: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+if {$changed} {
+  detailed_route -output_drc $report_dir/route_eco_drc.rpt -verbose 1
+  check_antennas -report_file $report_dir/route_eco_antennas.txt
+}
+
 check_placement -verbose
+check_vt_share
+global_connect
 save_stage eco
