@@ -112,6 +112,25 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
+# Whether the net of a driver pin reaches an input pin or an output port
+proc driver_has_load {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] eq "input"} {
+      return 1
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # PARASITICS
 # Parasitics that miss nets, such as those of another layout, would leave wires out of the timing without a word.
 # Tie cells drive constants, so their nets count for nothing.
@@ -121,6 +140,7 @@ if {!$estimate} {
   set annotation [sta::redirect_string_end]
   set missing {}
   set section ""
+  set unloaded 0
   foreach line [split $annotation \n] {
     if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partially]} {
       set section [expr {$partially eq "" ? "unannotated" : "partial"}]
@@ -128,6 +148,11 @@ if {!$estimate} {
     } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
       set pin [get_pins -quiet $name]
       if {[llength $pin] && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      # A driver whose net reaches no load has no wire to annotate.
+      if {[llength $pin] && ![driver_has_load $pin]} {
+        incr unloaded
+        continue
+      }
       dict lappend missing $section $name
     }
   }
@@ -138,7 +163,7 @@ if {!$estimate} {
     set unannotated [llength [dict get $missing unannotated]]
     set partial [llength [dict get $missing partial]]
     result [expr {$unannotated == 0 && $partial == 0}] "parasitics" \
-      "$unannotated drivers unannotated and $partial partially, tie cells aside[expr {[llength $examples] ? ", such as [join $examples {, }]" : ""}]"
+      "$unannotated drivers unannotated and $partial partially, tie cells and $unloaded drivers without a load aside[expr {[llength $examples] ? ", such as [join $examples {, }]" : ""}]"
   }
 }
 

@@ -319,8 +319,9 @@ proc segment_sinks {net_name} {
 # than with all its delay buffers removed. Each segment then gets or loses buffers beside its trunk tap, and the tile
 # pin pairs, the same on all eight, as many as the distance to the target over the last measured delay of one such
 # buffer. Each round runs the commands in before_change and after_change around its edits, which legalize and route
-# the new buffers where the stage needs it.
-proc balance_clock_tree {estimate rounds {before_change {}} {after_change {}}} {
+# the new buffers where the stage needs it. With by_database set, the edits go to the database directly (see
+# change_delay_buffers).
+proc balance_clock_tree {estimate rounds {before_change {}} {after_change {}} {by_database 0}} {
   global tile_rows tile_columns trunk_buffer flop_chain_buffer macro_liberty
   set block [ord::get_db_block]
   set handle [open [lindex [dict get $macro_liberty SS] 0]]
@@ -383,12 +384,12 @@ proc balance_clock_tree {estimate rounds {before_change {}} {after_change {}}} {
     foreach sign {1 -1} {
       if {$pair_change * $sign > 0} {
         foreach pair $pairs {
-          change_delay_buffers $pair $trunk_buffer $pair_change
+          change_delay_buffers $pair $trunk_buffer $pair_change $by_database
         }
       }
       dict for {segment change} $chain_changes {
         if {$change * $sign > 0} {
-          change_delay_buffers clock_${segment}_chain0 $flop_chain_buffer $change
+          change_delay_buffers clock_${segment}_chain0 $flop_chain_buffer $change $by_database
         }
       }
     }
@@ -431,14 +432,29 @@ proc delay_count {first} {
 }
 
 # Adds buffers in front of the named buffer and the delay buffers already in front of it, beside it, or removes the
-# farthest of those delay buffers
-proc change_delay_buffers {first cell change} {
+# farthest of those delay buffers. Once parasitics come from global routing, every resizer command routes the changed
+# nets again when it ends, which took minutes a buffer on the congested top; with by_database set, buffers are added
+# in the database, and the router's incremental mode routes all changed nets once.
+proc change_delay_buffers {first cell change {by_database 0}} {
   set block [ord::get_db_block]
   for {set i 0} {$i < $change} {incr i} {
     set count [delay_count $first]
     set before [expr {$count ? "${first}_delay[expr {$count - 1}]" : $first}]
     lassign [[$block findInst $before] getLocation] x y
-    clock_buffer $cell ${first}_delay$count [list $before/A] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    if {$by_database} {
+      set input [[$block findInst $before] findITerm A]
+      set net [$input getNet]
+      set output [odb::dbNet_create $block ${first}_delay${count}_out]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${first}_delay$count]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $input disconnect
+      $input connect $output
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $output
+    } else {
+      clock_buffer $cell ${first}_delay$count [list $before/A] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+    }
   }
   for {set i 0} {$i > $change} {incr i -1} {
     set count [delay_count $first]
@@ -473,5 +489,5 @@ proc clock_after_global_route {} {
     [list apply {{displacement} {
       detailed_placement -max_displacement $displacement
       global_route -end_incremental
-    }} $legalize_displacement]
+    }} $legalize_displacement] 1
 }

@@ -92,8 +92,10 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
 # clear that residue.
 set global_route_options {-congestion_iterations 10 -allow_congestion}
 
-# The clock segments are balanced again on global-route parasitics, and design and timing repair follow on them.
-set repair_after_global_route 1
+# The clock segments are balanced again on global-route parasitics. Repair does not follow there: with global-route
+# parasitics every resizer move routes its nets again, which took minutes a move around the M6 residue above. Slew,
+# capacitance and hold are repaired on the routed top instead.
+set repair_after_global_route 0
 
 # The routed top's slew, capacitance and hold are repaired once more on extracted parasitics, and the changed nets
 # routed again.
