@@ -395,6 +395,11 @@ proc balance_clock_tree {estimate rounds {before_change {}} {after_change {}} {b
     }
     global_connect
     {*}$after_change
+    if {$round == $rounds} {
+      puts "clock balance: the changes of the last round are measured by the caller"
+      set_dont_touch [get_cells clock_*]
+      return
+    }
 
     # The delay of one buffer, measured over this round's changes
     {*}$estimate
@@ -414,11 +419,39 @@ proc balance_clock_tree {estimate rounds {before_change {}} {after_change {}} {b
     puts [format "clock balance round %d: a pair buffer adds %.1f ps, a chain buffer %.1f ps" \
       $round $pair_step $chain_step]
   }
-  set target [expr {[mean_arrival $tile_pins] + $tile_offset}]
-  set offsets [lmap {segment pins} $sinks {expr {[mean_arrival $pins] - $target}}]
+  report_clock_balance
+  set_dont_touch [get_cells clock_*]
+}
+
+# The arrival at the tile flip-flops and each segment's mean against it, with the parasitics last estimated
+proc report_clock_balance {} {
+  global tile_rows macro_liberty
+  set handle [open [lindex [dict get $macro_liberty SS] 0]]
+  set text [read $handle]
+  close $handle
+  regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"} $text -> tile_early
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"} $text -> tile_late
+  set tile_pins {}
+  for {set row 0} {$row < $tile_rows} {incr row} {
+    foreach pair {0 2} {
+      foreach pin [get_pins -of_objects [get_nets clock_row${row}_pair${pair}_out]] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend tile_pins $pin
+        }
+      }
+    }
+  }
+  set target [expr {[mean_arrival $tile_pins] + ($tile_early + $tile_late) / 2}]
+  set offsets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(.+)_root$} [$net getName] -> segment]} {
+      set offset [expr {[mean_arrival [segment_sinks [$net getName]]] - $target}]
+      puts [format "  %-8s %+.1f ps" $segment $offset]
+      lappend offsets $offset
+    }
+  }
   puts [format "clock balance: tile flip-flops at %.1f ps, segment means from %+.1f to %+.1f ps of it" $target \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-  set_dont_touch [get_cells clock_*]
 }
 
 # Number of delay buffers in front of the named buffer
@@ -482,12 +515,14 @@ proc remove_clock_buffer {name} {
   odb::dbNet_destroy $output
 }
 
-# After global routing: the balance again, on global-route parasitics, with the changed buffers legalized and routed
+# After global routing: one round of the balance on global-route parasitics, with the changed buffers legalized, and
+# global routing again from the start. The router's incremental mode took over a quarter of an hour for one round's
+# changes around the M6 residue, where a whole global route takes about ten minutes.
 proc clock_after_global_route {} {
-  global clock_balance_rounds legalize_displacement
-  balance_clock_tree {estimate_parasitics -global_routing} $clock_balance_rounds {global_route -start_incremental} \
-    [list apply {{displacement} {
-      detailed_placement -max_displacement $displacement
-      global_route -end_incremental
-    }} $legalize_displacement] 1
+  global legalize_displacement report_dir global_route_options
+  balance_clock_tree {estimate_parasitics -global_routing} 1 {} \
+    [list detailed_placement -max_displacement $legalize_displacement] 1
+  global_route -congestion_report_file $report_dir/congestion_balanced.rpt -verbose {*}$global_route_options
+  estimate_parasitics -global_routing
+  report_clock_balance
 }

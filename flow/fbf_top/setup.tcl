@@ -71,7 +71,7 @@ set slvt_share_limit 0.35
 # CLOCK TREE AND REPAIR
 # The trunk and the flip-flop tree are routed on M5 to M7. Delay buffers on the segment chains and before the tile pin
 # pairs set the top's flip-flops against the arrival at the tile flip-flops, in up to three rounds on placement
-# estimates and three on global-route parasitics. A segment of fewer flip-flops than a tree's cluster joins a
+# estimates and one on global-route parasitics. A segment of fewer flip-flops than a tree's cluster joins a
 # horizontal channel.
 set clock_layers M5-M7
 set trunk_buffer BUFx16f_ASAP7_75t_SL
