@@ -97,9 +97,11 @@ set global_route_options {-congestion_iterations 10 -allow_congestion}
 # capacitance and hold are repaired on the routed top instead.
 set repair_after_global_route 0
 
-# The routed top's slew, capacitance and hold are repaired once more on extracted parasitics, and the changed nets
-# routed again.
+# The routed ECO is off for the top. Its first try repaired slew, capacitance and hold on extracted parasitics (5 scan
+# outputs buffered, 83 slew buffers, 2,443 hold buffers) and routed 4,566 nets again, and detailed routing then
+# reported 2,343,379 violations after its first pass. The routed database goes on unchanged; its misses are listed.
 set repair_after_route 1
+set skip_route_eco 1
 
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc

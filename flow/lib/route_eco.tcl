@@ -12,6 +12,13 @@ source flow/$::env(LEVEL)/clock.tcl
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 set block [ord::get_db_block]
 
+# A level may leave the routed database as it is.
+if {[info exists skip_route_eco] && $skip_route_eco} {
+  puts "route eco: skipped by the level's settings"
+  save_stage eco
+  exit
+}
+
 # Each signal net's pins with their cells' masters and places, to find the nets that the ECO changes
 proc net_signature {net} {
   set pins {}
