@@ -110,7 +110,7 @@ input from ``tests/cases/`` and requires the failure.
      - traces every chain with its length and inversions and flushes a pattern and a walking one through it in Verilator
      - the scan enable of one flip-flop cut
    * - ``flat-timing``
-     - both levels' final netlists linked flat with each tile's parasitics, setup and hold, insertion into the tiles against 595 ps, spread over both levels against 100 ps, the tile's own insertion
+     - both levels' final netlists linked flat with each tile's parasitics (every driver with a load annotated), setup and hold, insertion into the tiles against 595 ps, spread over both levels against 100 ps, the tile's own insertion
      - parasitics that annotate one net
    * - ``targets``
      - tile utilization and square outline, the top's channels and aspect, SLVT share, flip-flop fanout, IR drop of both levels added per rail, the latency run under gate simulation on every netlist

@@ -149,6 +149,36 @@ and DRC are given only where the stage produces them.
      -
      -
      - `top sign-off <top_signoff_partial.rst>`_
+   * - P6-W
+     - fbf_top
+     - whole sign-off run, first-pass layout
+     - -63.4
+     - -0.203 ns
+     - -99.4
+     -
+     - pass (388 windows)
+     -
+     - `first-pass sign-off <top_signoff_first_layout.rst>`_
+   * - P7
+     - fbf_top
+     - GDS, rebuilt from the frozen RTL, segment clock trees, routed ECO off
+     - +254.5
+     -
+     - -37.5 (SS)
+     - 416 gcells, cleared by detailed route
+     - 0 (router)
+     - 5,748.0
+     - `top rebuild <top_rebuild.rst>`_
+   * - P7-S
+     - fbf_top
+     - whole sign-off run
+     - -150.3
+     - -0.249 ns
+     - -36.3
+     -
+     - pass (388 windows)
+     -
+     - `top sign-off <top_signoff.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 
