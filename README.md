@@ -105,6 +105,5 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 It runs the model's self-check, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile through global
 placement with the floorplan and constraint checks, and `signoff run
---early` on the placed tile and the synthesized top. It took 14.3 minutes
-on 7 cores (CPUs 8 to 14, beside a flow run) from a clean clone of commit
-feb7281: 7 passed, 0 failed.
+--early` on the placed tile and the synthesized top. It took 13.8 minutes
+on 15 cores from a clean clone of commit 6d56dbd: 7 passed, 0 failed.
