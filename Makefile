@@ -123,7 +123,7 @@ $(TOP)/synth.v: $(TOP_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/fbf_top
 $(TOP)/scan.odb: $(TOP)/synth.v $(TOP_COMMON) $(TILE_VIEWS)/.written flow/lib/scan.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/scan.tcl 2>&1 | tee $(TOP)/logs/2_scan.log
 
-$(TOP)/floorplan.odb: $(TOP)/scan.odb $(TOP_COMMON) flow/fbf_top/floorplan.tcl flow/lib/pins.tcl
+$(TOP)/floorplan.odb: $(TOP)/scan.odb $(TOP_COMMON) flow/fbf_top/floorplan.tcl flow/lib/pins.tcl flow/lib/rail_vias.tcl
 	$(TOP_ENV) $(OPENROAD) flow/fbf_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/3_floorplan.log
 
 $(TOP)/global.odb: $(TOP)/floorplan.odb $(TOP_COMMON) flow/lib/global_place.tcl flow/lib/scan_chains.tcl flow/fbf_top/clock.tcl $(TOP_SDC)
@@ -141,7 +141,10 @@ $(TOP)/grt.odb: $(TOP)/cts.odb $(TOP_COMMON) flow/lib/global_route.tcl flow/fbf_
 $(TOP)/route.odb: $(TOP)/grt.odb $(TOP_COMMON) flow/lib/detail_route.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/detail_route.tcl 2>&1 | tee $(TOP)/logs/8_detail_route.log
 
-$(TOP)/eco.odb: $(TOP)/route.odb $(TOP_COMMON) flow/lib/route_eco.tcl $(TOP_SDC)
+$(TOP)/route.spef: $(TOP)/route.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract.log
+
+$(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log
 
 $(TOP)/final.odb: $(TOP)/eco.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)

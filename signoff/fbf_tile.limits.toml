@@ -17,6 +17,13 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
+# Square tile at 58% +/- 2% utilization: 4,342 um2 of cells and taps in the routed
+# tile over a core of 7,237 to 7,754 um2, plus the 1.08 um core margin.
+[[goal]]
+figure = "die_area_um2"
+min = 7600
+max = 8140
+
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"

@@ -55,6 +55,12 @@ load_ff = 5
 figure = "bench_beams_per_cycle"
 min = 128
 
+# Sixteen tiles at the tile's largest outline, three 12 um channels each way and a
+# 15 um ring: (2 x 15.024 + 4 x 90.21 + 3 x 12) um squared.
+[[goal]]
+figure = "die_area_um2"
+max = 182300
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"

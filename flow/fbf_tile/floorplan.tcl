@@ -5,14 +5,15 @@ load_stage scan SS
 
 # OUTLINE
 # The core is square and holds the scan netlist's area with room for the clock tree and repair growth at the target
-# utilization. The margin outside the core keeps the rows clear of the pins.
+# utilization. The die side is the outline grid's multiple nearest to that core plus its margins, so the routed
+# utilization lands nearest the target. The margin outside the core keeps the rows clear of the pins.
 set scan_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set scan_area [expr {$scan_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 set core_side [expr {sqrt($scan_area * $growth_allowance / $target_utilization)}]
-set die_side [expr {ceil(($core_side + 2 * $core_margin) / $outline_grid) * $outline_grid}]
+set die_side [expr {round(($core_side + 2 * $core_margin) / $outline_grid) * $outline_grid}]
 set core_top [expr {$die_side - $core_margin}]
 
 initialize_floorplan -die_area [list 0 0 $die_side $die_side] \

@@ -16,7 +16,9 @@ set sync_first_stage {}
 
 # FLOORPLAN
 set target_utilization 0.58
-set growth_allowance 1.20
+# Growth from the scan netlist to the routed tile, measured on the routed tile of the first full pass: 4,342 um2 of
+# cells and taps against 3,915.3 um2 after scan insertion.
+set growth_allowance 1.11
 set core_margin 1.08
 set max_routing_layer M5
 set max_supply_layer M5

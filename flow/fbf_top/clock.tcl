@@ -35,7 +35,7 @@ proc mean_arrival {pins} {
 
 proc build_clock_tree {} {
   global tile_rows tile_columns trunk_buffer flop_chain_buffer flop_tree_buffers min_segment_sinks chain_spacing \
-    clock_balance_rounds
+    clock_balance_rounds leaf_reach
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set die_width [ord::dbu_to_microns [$die dx]]
@@ -172,9 +172,62 @@ proc build_clock_tree {} {
   lappend roots [[[$block findBTerm cfg_clk] getNet] getName]
   clock_tree_synthesis -clk_nets $roots -root_buf [lindex $flop_tree_buffers end] -buf_list $flop_tree_buffers \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 -apply_ndr none
+  reattach_far_sinks $leaf_reach
 
   # Balanced on placement estimates here, and again on global-route parasitics in the global-route stage
   balance_clock_tree {estimate_parasitics -placement} $clock_balance_rounds
+}
+
+# FAR SINKS
+# The tree builder's clusters can take in a flip-flop that lies far from the rest of its segment, such as the reset
+# synchronizer beside the central channel, whose leaf wire then broke the clock slew limit (78.4 ps at TT). Such a
+# flip-flop moves to the nearest leaf buffer of its own segment, or of any segment when its own has none in reach.
+proc reattach_far_sinks {reach} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_clock_(.+)_root$} [$inst getName] -> segment]} continue
+    set box [$inst getBBox]
+    lappend leaves [list $inst $segment [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set limit [ord::microns_to_dbu $reach]
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf inst segment x y
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
+      set box [[$iterm getInst] getBBox]
+      set sink_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance <= $limit} continue
+      set best {}
+      foreach same {1 0} {
+        set best_distance $distance
+        foreach other $leaves {
+          lassign $other other_inst other_segment other_x other_y
+          if {$same && $other_segment ne $segment} continue
+          set other_distance [expr {abs($sink_x - $other_x) + abs($sink_y - $other_y)}]
+          if {$other_distance < $best_distance && $other_distance <= $limit} {
+            set best $other_inst
+            set best_distance $other_distance
+          }
+        }
+        if {$best ne ""} break
+      }
+      if {$best eq ""} {
+        puts [format "clock sink %s stays %.1f um from its leaf buffer: no leaf buffer in reach" \
+          [[$iterm getInst] getName] [ord::dbu_to_microns $distance]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      incr moved
+      puts [format "clock sink %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$inst getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  puts "clock sinks moved to a nearer leaf buffer: $moved"
 }
 
 # CHANNEL GEOMETRY

@@ -1,5 +1,6 @@
 source flow/lib/openroad.tcl
 source flow/lib/pins.tcl
+source flow/lib/rail_vias.tcl
 
 load_stage scan SS
 set block [ord::get_db_block]
@@ -119,7 +120,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_pitch 5.4
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 3.0
@@ -133,9 +135,117 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name tiles -macro -cells fbf_tile -voltage_domains CORE -halo [lrepeat 4 $tile_halo]
+# The grid's halo around a tile is half the placement halo. At the full halo the M5 straps ended exactly where the
+# rows begin, so the rail next to a tile got no via stack and fed its row along M1 and M2 alone (11.55% of drop on VDD
+# and 8.78% on VSS at sign-off).
+define_pdn_grid -name tiles -macro -cells fbf_tile -voltage_domains CORE -halo [lrepeat 4 [expr {$tile_halo / 2}]]
 add_pdn_connect -grid tiles -layers {M5 M6}
 pdngen
+check_rail_vias [expr {2 * $m5_pitch + 0.2}]
+
+# ROW BROADCASTS
+# The burst markers and the active shift each drive the four tiles of a row. Left to repair after placement, the eob
+# copy of row 1 got one buffer and one inverter in the middle of the row, whose net then reached 1,117 ps of slew at
+# global route and missed setup by 150 ps at sign-off. Each such net gets a chain of buffers along its row instead,
+# one beside each tile's pin in the channel or ring outside that edge, fixed before placement.
+proc legal_site {x y} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+    set site_width [[$row getSite] getWidth]
+    set origin [$box xMin]
+    return [list $row $origin $site_width [expr {$origin + (($x - $origin) / $site_width) * $site_width}] [$box yMin]]
+  }
+  return {}
+}
+
+proc free_at {x y width height} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {$x < [$box xMax] && [$box xMin] < $x + $width && $y < [$box yMax] && [$box yMin] < $y + $height} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc place_fixed {inst x y} {
+  set master [$inst getMaster]
+  lassign [legal_site $x $y] row origin site_width site_x row_y
+  if {$row eq ""} {
+    error "no row under [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+  }
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$site_x + $step * $site_width}] [expr {$site_x - $step * $site_width}]] {
+      if {$candidate < [[$row getBBox] xMin] || $candidate + [$master getWidth] > [[$row getBBox] xMax]} continue
+      if {[free_at $candidate $row_y [$master getWidth] [$master getHeight]]} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $candidate $row_y
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "no free site near [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] for [$inst getName]"
+}
+
+set broadcast_offset [ord::microns_to_dbu 6.0]
+set broadcasts [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $tile_master} continue
+  regexp {\[(\d+)} [$inst getName] -> index
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp $broadcast_pins $pin] || [$iterm getNet] eq "NULL"} continue
+    dict lappend broadcasts [[$iterm getNet] getName] [list $index $iterm]
+  }
+}
+set buffer_master [[ord::get_db] findMaster $broadcast_buffer]
+foreach net_name [lsort [dict keys $broadcasts]] {
+  set loads [lsort -integer -decreasing -index 0 [dict get $broadcasts $net_name]]
+  set rows [lsort -unique [lmap load $loads {expr {[lindex $load 0] / $tile_columns}}]]
+  if {[llength $rows] != 1 || [llength $loads] < 2} {
+    error "broadcast net $net_name does not drive one tile row: [llength $loads] tiles in rows $rows"
+  }
+  set next {}
+  set chain {}
+  foreach load $loads {
+    lassign $load index iterm
+    set pin_name [regsub -all {[\[\]]} [[$iterm getMTerm] getName] _]
+    set name broadcast_${pin_name}_r[lindex $rows 0]_c[expr {$index % $tile_columns}]
+    set pin_box [$iterm getBBox]
+    set tile_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    if {[$pin_box xMin] <= [$tile_box xMin]} {
+      set x [expr {[$tile_box xMin] - $broadcast_offset}]
+    } elseif {[$pin_box yMin] <= [$tile_box yMin]} {
+      set y [expr {[$tile_box yMin] - $broadcast_offset}]
+    } else {
+      error "broadcast pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not on a west or south edge"
+    }
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [$iterm getNet]
+    set output [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    $iterm connect $output
+    if {$next ne ""} {
+      [$next findITerm A] disconnect
+      [$next findITerm A] connect $output
+    }
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    place_fixed $buffer $x $y
+    lappend chain $buffer
+    set next $buffer
+  }
+  global_connect
+  foreach buffer $chain {
+    $buffer setDoNotTouch 1
+  }
+  puts "row broadcast $net_name: chain of [llength $loads] buffers"
+}
 
 save_stage floorplan
 

@@ -59,6 +59,10 @@ set pin_groups {
 # Bump points for the IR-drop analysis of sign-off
 set power_sources_file signoff/fbf_top.power.toml
 
+# Tile inputs that a row shares, chained along the row by buffers fixed at the floorplan
+set broadcast_pins {^(sample_valid|sample_sob|sample_eob|beam_shift\[\d+\])$}
+set broadcast_buffer BUFx6f_ASAP7_75t_L
+
 # PLACEMENT
 set place_density 0.55
 
@@ -80,17 +84,19 @@ set chain_spacing 90.0
 set min_segment_sinks 16
 set clock_balance_rounds 3
 set flop_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set leaf_reach 40.0
 set hold_margin 10
 
 # ROUTING
-# The exchange crosses the middle tile rows on M6 and M7, the only layers over the tiles, and overflowed there at the
-# platform's 0.25. These wide layers carry few pins, so the router needs less reserve on them.
-set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10}
+# The exchange crosses the tiles on M6 and M7, the only layers over them, and overflowed there at the platform's 0.25.
+# These layers carry no cell pins, so they keep no reserve.
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
 
-# About 450 gcells still overflow by one or two M6 tracks where the exchange's middle stage in the vertical channels
-# meets the tile edges, and each further congestion pass takes most of a minute. The detailed router is left to
-# clear that residue.
-set global_route_options {-congestion_iterations 10 -allow_congestion}
+# Global route left 416 gcells of overflow (376 on M6) on the rebuilt top, on the tile edges beside the vertical
+# channels of the middle tile rows. The nets there are the exchange's source-to-middle and middle-to-destination nets,
+# whose repair buffers can stand only in the channels, so every such net comes down from M6 at the tile edge. Each
+# further congestion pass takes most of a minute, and the detailed router cleared that residue.
+set global_route_options {-congestion_iterations 20 -allow_congestion}
 
 # The clock segments are balanced again on global-route parasitics. Repair does not follow there: with global-route
 # parasitics every resizer move routes its nets again, which took minutes a move around the M6 residue above. Slew,

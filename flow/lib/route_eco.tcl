@@ -59,13 +59,12 @@ set ports [buffer_bare_ports]
 puts "route eco: [llength $ports] ports buffered: $ports"
 
 # TIMING REPAIR ON EXTRACTED PARASITICS
-# The routed wires are extracted and read for both corners. Slew and capacitance are repaired first and hold after,
-# with the hold margin of the earlier stages, since the routed clock can differ from its estimate.
+# The routed wires are extracted in a session of their own and read here for both corners, since extraction in this
+# session would drop the router's patches on every net. Slew and capacitance are repaired first and hold after, with
+# the hold margin of the earlier stages, since the routed clock can differ from its estimate.
 if {$repair_after_route} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out_dir/route_eco_before.spef
   foreach corner {SS FF} {
-    read_spef -corner $corner $out_dir/route_eco_before.spef
+    read_spef -corner $corner $out_dir/route.spef
   }
   report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/route_eco_hold_before.txt
   report_check_types -max_slew -max_capacitance -violators > $report_dir/route_eco_electrical_before.txt

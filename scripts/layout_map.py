@@ -1,0 +1,150 @@
+"""Draws a map of a routed top as a PNG: the static IR drop from sign-off's voltage report, or the global router's
+overflow from its congestion report, over the die outline and the tiles."""
+import argparse
+import re
+import struct
+import sys
+import zlib
+
+import numpy
+
+
+def write_png(path, image):
+    height, width, _ = image.shape
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height - 1, -1, -1))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as handle:
+        handle.write(b"\x89PNG\r\n\x1a\n")
+        handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        handle.write(chunk(b"IEND", b""))
+
+
+def read_def(path):
+    """Die box and the boxes of the hardened tiles, in um, from a DEF's header and components."""
+    units = None
+    die = None
+    tiles = []
+    sizes = {}
+    with open(path) as handle:
+        in_components = False
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [float(value) for value in re.findall(r"-?\d+", line)]
+                die = (numbers[0] / units, numbers[1] / units, numbers[2] / units, numbers[3] / units)
+            elif line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and " fbf_tile " in line:
+                match = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                tiles.append((float(match.group(1)) / units, float(match.group(2)) / units))
+    if units is None or die is None:
+        sys.exit(f"layout_map: no units or die area in {path}")
+    if not tiles:
+        sys.exit(f"layout_map: no fbf_tile component in {path}")
+    return die, tiles
+
+
+def colour_ramp(values):
+    """Blue through green and yellow to red for values from 0 to 1."""
+    stops = numpy.array([[0, 0, 160], [0, 160, 255], [0, 200, 0], [255, 220, 0], [220, 0, 0]], dtype=float)
+    position = numpy.clip(values, 0.0, 1.0) * (len(stops) - 1)
+    low = numpy.floor(position).astype(int)
+    high = numpy.minimum(low + 1, len(stops) - 1)
+    fraction = (position - low)[..., None]
+    return (stops[low] * (1 - fraction) + stops[high] * fraction).astype(numpy.uint8)
+
+
+def outline(image, box, scale, colour):
+    height, width, _ = image.shape
+    x0, y0, x1, y1 = [int(round(value * scale)) for value in box]
+    x0, x1 = max(0, x0), min(width - 1, x1)
+    y0, y1 = max(0, y0), min(height - 1, y1)
+    image[y0, x0:x1 + 1] = colour
+    image[y1, x0:x1 + 1] = colour
+    image[y0:y1 + 1, x0] = colour
+    image[y0:y1 + 1, x1] = colour
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tile-size", type=float, required=True, help="tile side in um")
+    parser.add_argument("--voltage", help="sign-off voltage report (CSV) of one rail")
+    parser.add_argument("--supply", type=float, default=0.7)
+    parser.add_argument("--ground", action="store_true", help="the rail is ground: drop is the voltage itself")
+    parser.add_argument("--full-scale", type=float, default=2.5, help="drop in percent of the supply drawn red")
+    parser.add_argument("--congestion", help="global router's congestion report")
+    parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    die, tiles = read_def(arguments.def_file)
+    scale = arguments.width / (die[2] - die[0])
+    height = int(round((die[3] - die[1]) * scale))
+    image = numpy.full((height, arguments.width, 3), 255, dtype=numpy.uint8)
+
+    if arguments.voltage:
+        drop = numpy.zeros((height, arguments.width))
+        seen = numpy.zeros((height, arguments.width), dtype=bool)
+        count = 0
+        with open(arguments.voltage) as handle:
+            header = handle.readline().strip().split(",")
+            if header[3:6] != ["X location", "Y location", "Voltage"]:
+                sys.exit(f"layout_map: unexpected header in {arguments.voltage}: {header}")
+            for line in handle:
+                fields = line.rstrip("\n").split(",")
+                x, y, volts = float(fields[3]), float(fields[4]), float(fields[5])
+                value = volts if arguments.ground else arguments.supply - volts
+                column = min(arguments.width - 1, int(x * scale))
+                row = min(height - 1, int(y * scale))
+                if not seen[row, column] or value > drop[row, column]:
+                    drop[row, column] = value
+                    seen[row, column] = True
+                count += 1
+        if count == 0:
+            sys.exit(f"layout_map: no node in {arguments.voltage}")
+        # Each node is drawn over the pixels around it, so that the rows between the rails are filled.
+        for shift in ((0, 1), (1, 0), (0, -1), (-1, 0)):
+            moved = numpy.roll(numpy.where(seen, drop, -1.0), shift, axis=(0, 1))
+            fill = ~seen & (moved >= 0)
+            drop[fill] = moved[fill]
+            seen |= fill
+        worst = drop.max()
+        full_scale = arguments.full_scale / 100 * arguments.supply
+        image[seen] = colour_ramp(drop[seen] / full_scale)
+        image[seen & (drop > full_scale)] = (120, 0, 60)
+        print(f"layout_map: {count} nodes, worst drop {worst * 1000:.1f} mV "
+              f"({100 * worst / arguments.supply:.2f}% of {arguments.supply} V); red at {arguments.full_scale}%, "
+              f"purple above")
+    elif arguments.congestion:
+        count = 0
+        with open(arguments.congestion) as handle:
+            for line in handle:
+                match = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+                if not match:
+                    continue
+                x0, y0, x1, y1 = (float(value) for value in match.groups())
+                column = min(arguments.width - 1, int((x0 + x1) / 2 * scale))
+                row = min(height - 1, int((y0 + y1) / 2 * scale))
+                image[max(0, row - 2):row + 3, max(0, column - 2):column + 3] = (220, 0, 0)
+                count += 1
+        print(f"layout_map: {count} overflowing gcells")
+    else:
+        sys.exit("layout_map: give --voltage or --congestion")
+
+    for x, y in tiles:
+        outline(image, (x, y, x + arguments.tile_size, y + arguments.tile_size), scale, (0, 0, 0))
+    outline(image, (0, 0, die[2] - die[0], die[3] - die[1]), scale, (0, 0, 0))
+    write_png(arguments.out, image)
+
+
+if __name__ == "__main__":
+    main()
