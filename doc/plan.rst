@@ -553,12 +553,13 @@ Tile
 
 The tile is square and is sized for 58% final utilization. Its side is
 ``sqrt(A_scan x g / 0.58)``, where ``A_scan`` is the scan netlist's cell
-area and g = 1.2 allows for the clock tree and repair growth (1.16 to 1.24
-seen). The first scan netlist has 3,915 um2 of cells, which gives a core of
-90.72 um on the track grid and a die of 92.88 um. The routed tile grew by
-10% rather than 20%, so 58% calls for a core of about 86.5 um at the next
-outline. Signal routing and power stay on M1 to M5. The grid is M1 and M2
-rails under M5 straps, and the M5 straps are the tile's supply pins.
+area and g allows for the clock tree and repair growth. The scan netlist has
+3,915 um2 of cells. The first outline took g = 1.2 and gave a 90.72 um core,
+but the routed tile grew by 11% (4,342 um2 of cells and taps), so g is now
+1.11 and the die side is rounded to the nearest 2.16 um grid step: an
+88.56 um die with an 86.4 um core (7,465 um2, 58.2% at the first pass's
+routed area). Signal routing and power stay on M1 to M5. The grid is M1 and
+M2 rails under M5 straps, and the M5 straps are the tile's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -587,9 +588,9 @@ Top
 
 The top is near-square. Sixteen tiles, all R0, stand in a 4 x 4 array with
 12 um channels and a 15 um ring, so a 91 um tile gives
-``4 x 91 + 3 x 12 + 2 x 15 = 430`` um a side. With the 92.88 um tile die and
-tile origins on the 0.048 um track grid the top is 437.568 um square, with a
-ring of 15.024 um. Row r and column c hold tile
+``4 x 91 + 3 x 12 + 2 x 15 = 430`` um a side. With the 88.56 um tile die and
+tile origins on the 0.048 um track grid the top is 420.288 um square
+(176,642 um2), with a ring of 15.024 um. Row r and column c hold tile
 ``4r + c``, with row 0 at the south and column 0 at the west. The input
 registers stand along the west edge, with the west pins ordered by tile row,
 and ``in_data`` crosses the array on M6. The exchange source stage stands in
@@ -597,6 +598,53 @@ the channel north of each tile row and the destination stage in the channel
 south of it. Exchange wires run over the tiles on M6 and M7. The output
 register stands at the east edge. M8 and M9 carry power only. The chip
 feeds the block from 16 um bumps on a 50 um grid for each rail.
+
+Power grid of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's grid is derived from the current it carries. At the sign-off
+power of the rebuilt top (242.4 mW, sixteen tiles at 11.85 mW and 52.8 mW
+of the top's own) and 0.7 V, each rail carries 346 mA. The chip feeds each
+rail from 16 um bumps on a 50 um grid, VSS offset by half a pitch, which
+puts 64 bumps of each rail on the 420.288 um die, at 5.4 mA a bump.
+
+We use the resistances of the sign-off rules (ohm per square: M6 0.38, M7
+to M9 0.401; per cut: V5 11.8, V6 and V7 8.2, V8 6.3, V2 to V4 17.2 and
+11.8). The mean current density is 1.96 uA/um2, and 2.16 uA/um2 over a tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - straps
+     - current
+     - drop
+   * - M9 and M8 mesh
+     - 1.6 um each 10.8 um, 2.7 ohm a square as a mesh
+     - 5.4 mA from each bump over its 50 um cell
+     - 1.8 mV (0.25%)
+   * - M7
+     - 0.544 um each 10.8 um, 0.74 ohm/um
+     - 0.25 mA over 10.8 um between M8 straps
+     - 0.25 mV
+   * - M6
+     - 0.288 um each 5.4 um, 1.32 ohm/um
+     - 0.13 mA over 10.8 um between M7 straps
+     - 0.22 mV
+   * - V6 to V8
+     - cut arrays at each crossing
+     - 0.25 mA a crossing at most
+     - under 0.5 mV
+   * - M2 to M5 stacks in the channels
+     - one stack a rail every 5.4 um, 46 ohm
+     - 4 uA on average, 0.13 mA beside a clock buffer
+     - 0.2 mV, 6 mV at most (0.86%)
+
+The drops add up to about 1.3% at the worst channel cell and 0.5% over a
+tile, plus the tile's own drop (0.16% at its sign-off). This leaves about
+1% of the top's 2.5% as margin. Each M2 rail must reach M5 at least every
+11 um: a rail without a via stack feeds its row along M1 and M2 alone and
+drops by several percent within 100 um.
 
 Budgets
 ~~~~~~~
@@ -612,7 +660,7 @@ Budgets
      - 250 ps top to tile pin and 260 ps tile pin to flip-flop, nominal. With the 5% late derate and 25 ps of port driver that is 561 ps.
    * - skew over the flip-flops of both levels
      - 100 ps
-     - 40 ps in a tile, 30 ps between tile pins, the top's flip-flops within the rest
+     - 40 ps over a tile's own flip-flops and 10 ps between tile pins, so the tile flip-flops span 50 ps around their middle. Each of the top's segment trees keeps its own skew within 40 ps and its mean within 15 ps of that middle, so the top's flip-flops span 70 ps. That leaves 30 ps for routing and for the fast corner, where delay buffers and wires scale apart.
    * - static IR drop
      - 3% each rail
      - 2.5% top and 0.5% tile, added per rail

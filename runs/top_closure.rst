@@ -7,6 +7,40 @@ takes each class in turn: what the reports showed, the cause, the fix, and
 the figures before and after. The tile was rebuilt first at its 58%
 outline, since the top's outline follows from it.
 
+Tile at its 58% outline
+-----------------------
+
+The routed tile of the first full pass left its north-east quarter empty
+(`routed tile <fbf_tile_route.png>`_). The tile's first half runs from the
+west sample pins to the north exchange pins and its second half from the
+south exchange pins to the east drain pins, which sit on the lower 40% of
+the east edge. No pin draws logic into the north-east quarter, and at 52.8%
+of a 90.72 um core the placer packed the cells towards their pins at its
+target density of 62% and left the rest empty. The outline was too large,
+not the pins misplaced.
+
+The growth allowance is now the one measured on that tile (4,342 um2 of
+cells and taps against 3,915.3 um2 after scan, 1.11), and the die side is
+rounded to the nearest 2.16 um step instead of up: an 88.56 um die and an
+86.4 um core.
+
+The first build at this outline (run P8a, synthesis of commit 07d4157's
+flow, 8 threads) signed off every check but two: utilization 58.2%,
+setup +23.0 ps at SS, hold +6.3 ps at FF, IR drop 0.23%, 11.80 mW. It
+failed ``record`` (the recorded outline is the old one, which a recorded
+run will replace) and ``rtl``: 84 registers "differ" from the RTL and 106
+of the netlist's have no partner, all in arrays (``u_power.level_im``,
+``u_rotator.ac`` and others). ``equiv`` passed in the same run, and the
+first pass's netlist, from the same synthesis, passed ``rtl`` again when
+checked alone, so the netlist does what the RTL does. Its register names do
+not: the memory passes had merged the eight 8-bit words of each array that
+is written whole into two 32-bit words, so ``level_im[1][0]`` in the
+netlist is lane 4, bit 0, and the check paired it with the RTL's lane 1,
+bit 0. Synthesis now maps arrays to registers before the memory passes,
+one word to each element, and every register of the tile carries its RTL
+name (26,628 cells and 3,643.0 um2, against 26,494 and 3,631.6). The tile
+was built again from synthesis (run P8).
+
 Static IR drop
 --------------
 

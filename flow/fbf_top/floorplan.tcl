@@ -209,7 +209,6 @@ foreach net_name [lsort [dict keys $broadcasts]] {
     error "broadcast net $net_name does not drive one tile row: [llength $loads] tiles in rows $rows"
   }
   set next {}
-  set chain {}
   foreach load $loads {
     lassign $load index iterm
     set pin_name [regsub -all {[\[\]]} [[$iterm getMTerm] getName] _]
@@ -237,13 +236,9 @@ foreach net_name [lsort [dict keys $broadcasts]] {
     [$buffer findITerm Y] connect $output
     [$buffer findITerm A] connect $net
     place_fixed $buffer $x $y
-    lappend chain $buffer
     set next $buffer
   }
   global_connect
-  foreach buffer $chain {
-    $buffer setDoNotTouch 1
-  }
   puts "row broadcast $net_name: chain of [llength $loads] buffers"
 }
 

@@ -39,6 +39,12 @@ setattr -set keep 1 t:\$dff t:\$dffe t:\$sdff t:\$sdffe t:\$sdffce t:\$adff t:\$
 if {$flatten} {
   flatten
 }
+
+# Arrays become registers here, one word to each element. Left to the memory passes, the words of an array written
+# as a whole were merged into wider ones (level_im[0][31:0] for lanes 0 to 3), and the register names then named
+# other RTL bits.
+memory_collect
+memory_map
 synth -top $design_name -nofsm -run coarse:fine
 synth -top $design_name -nofsm -run fine:check
 setattr -set keep 1 t:\$_*DFF*
