@@ -201,18 +201,45 @@ runs/fbf_top_route.png: $(TOP)/final.odb flow/lib/picture.tcl
 	$(TOP_ENV) STAGE=final PICTURE=$@ $(PICTURE)
 
 # HAND-OFF
-# GDS, LEF, Liberty at SS, TT and FF, netlist, parasitics and constraints of both levels in one folder
-HANDOFF := build/handoff
+# Each level's views for the chip, all written again from its final database: GDS, LEF, Liberty at SS, TT and FF, the
+# netlist with and without supply pins, parasitics for each corner and the SDC of each mode, with the logs and clock
+# arrival reports beside them. HANDOFF_BUILD is the flow folder that holds both levels. The top's timing views are
+# written against the tile's views from the same hand-off.
+HANDOFF ?= build/handoff
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF_ENV = LEVEL=$* OUT_DIR=$(HANDOFF_BUILD)/$* TILE_VIEWS=$(HANDOFF)/fbf_tile VIEW_DIR=$(@D) \
+  REPORT_DIR=$(@D)/reports VIEW_STAGE=final
 
 .PHONY: handoff
-handoff: $(TILE)/final.gds $(TILE)/views/.written $(TOP)/final.gds $(TOP)/views/.written
-	rm -rf $(HANDOFF)
-	for level in fbf_tile fbf_top; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/views/$$level.{lef,v,spef,sdc} $(BUILD)/$$level/views/$${level}_{SS,TT,FF}.lib $(HANDOFF)/$$level/; \
-	done
+handoff: $(HANDOFF)/fbf_tile/.written $(HANDOFF)/fbf_top/.written
 	ls -l $(HANDOFF)/*
+
+$(HANDOFF)/fbf_top/.written: $(HANDOFF)/fbf_tile/.written
+
+$(HANDOFF)/%/.written: $(HANDOFF_BUILD)/%/final.odb $(HANDOFF_BUILD)/%/final.gds flow/lib/abstract.tcl flow/lib/openroad.tcl \
+  flow/lib/platform.tcl flow/%/setup.tcl flow/%/clock.tcl constraints/%.func.sdc constraints/%.shift.sdc
+	rm -rf $(@D)
+	mkdir -p $(@D)/logs
+	cp $(HANDOFF_BUILD)/$*/final.gds $(@D)/$*.gds
+	$(HANDOFF_ENV) VIEW_KIND=netlist CORNER=SS $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(@D)/logs/netlist.log
+	for mode in func shift; do \
+	  $(HANDOFF_ENV) VIEW_KIND=sdc MODE=$$mode CORNER=SS $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	    | tee $(@D)/logs/sdc_$$mode.log || exit 1; \
+	done
+	for corner in SS TT FF; do \
+	  $(HANDOFF_ENV) CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 | tee $(@D)/logs/timing_$$corner.log || exit 1; \
+	done
+	touch $@
+
+# COMMITTED VIEWS
+# The LEF and the slow and fast Liberty of both levels are committed under views/ for the chip. Sign-off compares them
+# with a fresh hand-off ([[rebuilt]] in each level's configuration), so they are copied again after every layout.
+.PHONY: views
+views: $(HANDOFF)/fbf_tile/.written $(HANDOFF)/fbf_top/.written
+	mkdir -p views
+	for level in fbf_tile fbf_top; do \
+	  cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$${level}_SS.lib $(HANDOFF)/$$level/$${level}_FF.lib views/; \
+	done
 
 # SIGN-OFF
 # Both levels from a clean build to GDS, the sign-off command on the tile and then the top, and the project's own

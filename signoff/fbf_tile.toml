@@ -74,3 +74,18 @@ name = "*"
 input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# HAND-OFF VIEWS
+# The views committed under views/ for the chip must equal those that make handoff has just written from the final
+# database.
+[[rebuilt]]
+committed = "views/fbf_tile.lef"
+built = "build/handoff/fbf_tile/fbf_tile.lef"
+
+[[rebuilt]]
+committed = "views/fbf_tile_SS.lib"
+built = "build/handoff/fbf_tile/fbf_tile_SS.lib"
+
+[[rebuilt]]
+committed = "views/fbf_tile_FF.lib"
+built = "build/handoff/fbf_tile/fbf_tile_FF.lib"

@@ -109,3 +109,18 @@ scheme = "qualified"
 from = ["u_config_ring.status_hold[*]_reg"]
 to = ["u_config_ring.status[*]_reg"]
 reason = "the status is held until its acknowledge returns and is taken only after the request has passed its synchronizer"
+
+# HAND-OFF VIEWS
+# The views committed under views/ for the chip must equal those that make handoff has just written from the final
+# database.
+[[rebuilt]]
+committed = "views/fbf_top.lef"
+built = "build/handoff/fbf_top/fbf_top.lef"
+
+[[rebuilt]]
+committed = "views/fbf_top_SS.lib"
+built = "build/handoff/fbf_top/fbf_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/fbf_top_FF.lib"
+built = "build/handoff/fbf_top/fbf_top_FF.lib"
