@@ -241,6 +241,32 @@ views: $(HANDOFF)/fbf_tile/.written $(HANDOFF)/fbf_top/.written
 	  cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$${level}_SS.lib $(HANDOFF)/$$level/$${level}_FF.lib views/; \
 	done
 
+# READ-BACK
+# A fresh session with the platform and fbf_top's LEF and Liberty places the block in a wrapper, lists its pins and
+# obstructions and times its ports at SS and FF. readback-fails requires it to stop on a LEF without in_valid and on a
+# Liberty file cut short.
+READBACK_VIEWS ?= views
+READBACK_OUT ?= build/readback
+
+.PHONY: readback readback-fails
+readback:
+	mkdir -p $(READBACK_OUT)
+	VIEWS=$(READBACK_VIEWS) $(OPENROAD) scripts/readback.tcl 2>&1 | tee $(READBACK_OUT)/readback.log
+
+readback-fails:
+	mkdir -p $(READBACK_OUT)/no_pin $(READBACK_OUT)/cut_liberty
+	awk '$$0 == "  PIN in_valid" {skip = 1} !skip {print} $$0 == "  END in_valid" {skip = 0}' \
+	  $(READBACK_VIEWS)/fbf_top.lef > $(READBACK_OUT)/no_pin/fbf_top.lef
+	cp $(READBACK_VIEWS)/fbf_top_SS.lib $(READBACK_VIEWS)/fbf_top_FF.lib $(READBACK_OUT)/no_pin/
+	cp $(READBACK_VIEWS)/fbf_top.lef $(READBACK_VIEWS)/fbf_top_SS.lib $(READBACK_OUT)/cut_liberty/
+	head -c 200000 $(READBACK_VIEWS)/fbf_top_FF.lib > $(READBACK_OUT)/cut_liberty/fbf_top_FF.lib
+	for case in no_pin cut_liberty; do \
+	  if VIEWS=$(READBACK_OUT)/$$case $(OPENROAD) scripts/readback.tcl > $(READBACK_OUT)/$$case.log 2>&1; then \
+	    echo "readback passed the views of $$case"; exit 1; \
+	  fi; \
+	  grep '^READBACK FAIL' $(READBACK_OUT)/$$case.log || exit 1; \
+	done
+
 # SIGN-OFF
 # Both levels from a clean build to GDS, the sign-off command on the tile and then the top, and the project's own
 # checks. Every step runs, and the target fails if any of them failed.
