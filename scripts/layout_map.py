@@ -1,5 +1,6 @@
-"""Draws a map of a routed top as a PNG: the static IR drop from sign-off's voltage report, or the global router's
-overflow from its congestion report, over the die outline and the tiles."""
+"""Draws a map of a routed top as a PNG: the static IR drop from sign-off's voltage report, the global router's
+overflow from its congestion report, or the clock tree from the DEF's clock nets, over the die outline and the
+tiles."""
 import argparse
 import re
 import struct
@@ -52,6 +53,56 @@ def read_def(path):
     return die, tiles
 
 
+def read_clock_nets(path):
+    """Places of all components (um) and, for each clock net, its driver and its loads as component names."""
+    units = None
+    places = {}
+    nets = []
+    section = None
+    current = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("NETS"):
+                section = "nets"
+            elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
+                section = None
+            elif section == "components":
+                match = re.match(r"\s*- (\S+) (\S+) .*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match:
+                    places[match.group(1)] = (float(match.group(3)) / units, float(match.group(4)) / units)
+            elif section == "nets":
+                stripped = line.strip()
+                if stripped.startswith("- "):
+                    current = [stripped]
+                elif current:
+                    current.append(stripped)
+                if current and stripped.endswith(";"):
+                    text = " ".join(current)
+                    current = []
+                    if "+ USE CLOCK" not in text:
+                        continue
+                    pins = re.findall(r"\( (\S+) (\S+) \)", text.split("+")[0])
+                    driver = [name for name, pin in pins if pin == "Y"]
+                    loads = [name for name, pin in pins if pin != "Y" and name != "PIN"]
+                    if driver:
+                        nets.append((driver[0], loads))
+    if not nets:
+        sys.exit(f"layout_map: no clock net with a buffer driver in {path}")
+    return places, nets
+
+
+def draw_line(image, start, end, colour):
+    height, width, _ = image.shape
+    steps = int(max(abs(end[0] - start[0]), abs(end[1] - start[1]))) + 1
+    columns = numpy.clip(numpy.linspace(start[0], end[0], steps).astype(int), 0, width - 1)
+    rows = numpy.clip(numpy.linspace(start[1], end[1], steps).astype(int), 0, height - 1)
+    image[rows, columns] = colour
+
+
 def colour_ramp(values):
     """Blue through green and yellow to red for values from 0 to 1."""
     stops = numpy.array([[0, 0, 160], [0, 160, 255], [0, 200, 0], [255, 220, 0], [220, 0, 0]], dtype=float)
@@ -82,6 +133,7 @@ def main():
     parser.add_argument("--ground", action="store_true", help="the rail is ground: drop is the voltage itself")
     parser.add_argument("--full-scale", type=float, default=2.5, help="drop in percent of the supply drawn red")
     parser.add_argument("--congestion", help="global router's congestion report")
+    parser.add_argument("--clock", action="store_true", help="draw the clock nets of the DEF")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -137,8 +189,30 @@ def main():
                 image[max(0, row - 2):row + 3, max(0, column - 2):column + 3] = (220, 0, 0)
                 count += 1
         print(f"layout_map: {count} overflowing gcells")
+    elif arguments.clock:
+        places, nets = read_clock_nets(arguments.def_file)
+        sinks = 0
+        # Leaf wires first, in grey, then the tree buffers in blue and the hand-built trunk and chains in red on top.
+        for layer in ("leaf", "tree", "trunk"):
+            for driver, loads in nets:
+                if driver not in places:
+                    continue
+                trunk = driver.startswith("clock_")
+                for load in loads:
+                    if load not in places:
+                        continue
+                    is_buffer = load.startswith("clock_") or load.startswith("clkbuf_")
+                    kind = "trunk" if trunk else ("tree" if is_buffer else "leaf")
+                    if kind != layer:
+                        continue
+                    colour = {"leaf": (190, 190, 190), "tree": (0, 90, 220), "trunk": (220, 0, 0)}[kind]
+                    start = (places[driver][0] * scale, places[driver][1] * scale)
+                    end = (places[load][0] * scale, places[load][1] * scale)
+                    draw_line(image, start, end, colour)
+                    sinks += kind == "leaf"
+        print(f"layout_map: {len(nets)} clock nets, {sinks} leaf connections")
     else:
-        sys.exit("layout_map: give --voltage or --congestion")
+        sys.exit("layout_map: give --voltage, --congestion or --clock")
 
     for x, y in tiles:
         outline(image, (x, y, x + arguments.tile_size, y + arguments.tile_size), scale, (0, 0, 0))

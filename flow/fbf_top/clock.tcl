@@ -572,10 +572,12 @@ proc remove_clock_buffer {name} {
 # global routing again from the start. The router's incremental mode took over a quarter of an hour for one round's
 # changes around the M6 residue, where a whole global route takes about ten minutes.
 proc clock_after_global_route {} {
-  global legalize_displacement report_dir global_route_options
-  balance_clock_tree {estimate_parasitics -global_routing} 1 {} \
-    [list detailed_placement -max_displacement $legalize_displacement] 1
-  global_route -congestion_report_file $report_dir/congestion_balanced.rpt -verbose {*}$global_route_options
-  estimate_parasitics -global_routing
-  report_clock_balance
+  global legalize_displacement report_dir global_route_options clock_route_rounds
+  for {set round 1} {$round <= $clock_route_rounds} {incr round} {
+    balance_clock_tree {estimate_parasitics -global_routing} 1 {} \
+      [list detailed_placement -max_displacement $legalize_displacement] 1
+    global_route -congestion_report_file $report_dir/congestion_balanced.rpt -verbose {*}$global_route_options
+    estimate_parasitics -global_routing
+    report_clock_balance
+  }
 }

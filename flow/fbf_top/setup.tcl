@@ -83,6 +83,10 @@ set flop_chain_buffer BUFx10_ASAP7_75t_SL
 set chain_spacing 90.0
 set min_segment_sinks 16
 set clock_balance_rounds 3
+
+# The whole global route after a round reroutes the trees too: in run P8a h2w moved from +1.4 to +30.3 ps of the
+# tile flip-flops with one delay buffer fewer, where about -17 ps was expected. A second round corrects the first.
+set clock_route_rounds 2
 set flop_tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set leaf_reach 40.0
 set hold_margin 10

@@ -2,7 +2,11 @@ source flow/lib/openroad.tcl
 
 load_stage $::env(STAGE) SS
 
-# The M1 and M2 rails and the supply straps would hide the cells and wires, so they are left out of the picture.
-save_image -width 380 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Layers/M1 false} -display_option {Misc/Instances/Names false} \
-  -display_option {Misc/Instances/Pins false} $::env(PICTURE)
+# The M1 and M2 rails and the supply straps would hide the cells and wires, so they are left out of the picture. The
+# clock picture also leaves out every signal net.
+set options [list {Nets/Power false} {Nets/Ground false} {Layers/M1 false} {Misc/Instances/Names false} \
+  {Misc/Instances/Pins false}]
+if {[info exists ::env(CLOCK_ONLY)] && $::env(CLOCK_ONLY)} {
+  lappend options {Nets/Signal false} {Nets/Clock true}
+}
+save_image -width 1000 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PICTURE)
