@@ -323,13 +323,14 @@ CHECK_STAGE ?= final
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: own-checks flat-timing scan-shift four-state targets
+.PHONY: own-checks flat-timing flat-timing-icg scan-shift four-state targets
 .PHONY: flat-timing-fails scan-shift-fails four-state-fails targets-fails
 own-checks: flat-timing scan-shift four-state targets flat-timing-fails scan-shift-fails four-state-fails targets-fails
 
 flat-timing:
 	mkdir -p $(CHECKS)/flat_timing
 	status=0; \
+	$(MAKE) --no-print-directory flat-timing-icg || status=1; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    tclsh scripts/flat_timing.tcl --mode $$mode --corner $$corner --threads $(CHECK_THREADS) \
@@ -337,6 +338,15 @@ flat-timing:
 	    grep '^FLAT TIMING' $(CHECKS)/flat_timing/$$mode.$$corner.log; \
 	  done; \
 	done; \
+	exit $$status
+
+# A clock gate held open must pass both clock edges to its flip-flops with the library edit of the flat timing, and
+# with the installed library it passes only the falling one.
+flat-timing-icg:
+	mkdir -p $(CHECKS)/flat_timing
+	status=0; \
+	tclsh tests/cases/icg_shift.tcl > $(CHECKS)/flat_timing/icg_shift.log 2>&1 || status=1; \
+	grep '^ICG CASE' $(CHECKS)/flat_timing/icg_shift.log; \
 	exit $$status
 
 scan-shift:
@@ -351,20 +361,46 @@ targets:
 	mkdir -p $(CHECKS)
 	STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/targets.tcl 2>&1 | tee $(CHECKS)/targets.log
 
-# Parasitics that annotate a single net must not pass. The chain tracer writes the placed netlists.
+# Parasitics that annotate a single net must not pass, and the worst paths printed in that run must leave its verdict
+# at FAIL. An SDC without clocks must fail for want of paths, and sequential libraries whose clock gates lack the
+# conditional arc must fail before timing. The chain tracer writes the placed netlists.
+FAILS_NETLISTS = TILE_NETLIST=$(CHECKS)/fails/flat_timing/fbf_tile.v TOP_NETLIST=$(CHECKS)/fails/flat_timing/fbf_top.v
+FAILS_LIBERTY := $(CHECKS)/fails/flat_timing/platforms/asap7/lib/NLDM
+
 flat-timing-fails:
 	mkdir -p $(CHECKS)/fails/flat_timing
-	LEVEL=fbf_tile OUT_DIR=$(CHECKS)/fails/flat_timing ODB=$(BUILD)/fbf_tile/place.odb \
+	LEVEL=fbf_tile OUT_DIR=$(CHECKS)/fails/flat_timing ODB=$(TILE)/place.odb \
 	  $(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECKS)/fails/flat_timing/netlists.log 2>&1
-	LEVEL=fbf_top OUT_DIR=$(CHECKS)/fails/flat_timing ODB=$(BUILD)/fbf_top/place.odb \
+	LEVEL=fbf_top OUT_DIR=$(CHECKS)/fails/flat_timing ODB=$(TOP)/place.odb \
 	  TILE_CHAINS=$(CHECKS)/fails/flat_timing/fbf_tile_chains.txt \
 	  $(CHECK_OPENROAD) scripts/scan_shift.tcl >> $(CHECKS)/fails/flat_timing/netlists.log 2>&1
-	if TILE_NETLIST=$(CHECKS)/fails/flat_timing/fbf_tile.v TOP_NETLIST=$(CHECKS)/fails/flat_timing/fbf_top.v \
-	  TILE_SPEF=tests/cases/flat_timing_no_nets.spef TOP_SPEF=tests/cases/flat_timing_no_nets.spef \
+	if $(FAILS_NETLISTS) TILE_SPEF=tests/cases/flat_timing_no_nets.spef TOP_SPEF=tests/cases/flat_timing_no_nets.spef \
 	  tclsh scripts/flat_timing.tcl --threads $(CHECK_THREADS) > $(CHECKS)/fails/flat_timing.log 2>&1; then \
 	  echo "flat_timing passed with parasitics of one net"; exit 1; \
 	fi
 	grep '^FLAT TIMING FAIL parasitics' $(CHECKS)/fails/flat_timing.log
+	grep '^FLAT TIMING PASS paths setup func SS' $(CHECKS)/fails/flat_timing.log
+	grep '^FLAT TIMING FAIL func SS: ' $(CHECKS)/fails/flat_timing.log
+	if $(FAILS_NETLISTS) FLAT_SDC=tests/cases/flat_timing_no_clock.sdc \
+	  tclsh scripts/flat_timing.tcl --estimate --threads $(CHECK_THREADS) \
+	  > $(CHECKS)/fails/flat_timing_no_clock.log 2>&1; then \
+	  echo "flat_timing passed without a clock"; exit 1; \
+	fi
+	grep '^FLAT TIMING FAIL paths setup' $(CHECKS)/fails/flat_timing_no_clock.log
+	grep '^FLAT TIMING FAIL func SS: ' $(CHECKS)/fails/flat_timing_no_clock.log
+	mkdir -p $(FAILS_LIBERTY)
+	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_*.lib*; do \
+	  case $$file in \
+	    *_SEQ_*) gzip -dcf $$file | sed '/when : "(ENA) + (!ENA \* SE)";/d' > $(FAILS_LIBERTY)/$$(basename $$file .gz) ;; \
+	    *) ln -sf $$file $(FAILS_LIBERTY)/ ;; \
+	  esac; \
+	done
+	if $(FAILS_NETLISTS) FLOW_HOME=$(CHECKS)/fails/flat_timing \
+	  tclsh scripts/flat_timing.tcl --estimate --threads $(CHECK_THREADS) \
+	  > $(CHECKS)/fails/flat_timing_no_condition.log 2>&1; then \
+	  echo "flat_timing passed clock gates without the conditional arc"; exit 1; \
+	fi
+	grep '^FLAT TIMING FAIL clock gates' $(CHECKS)/fails/flat_timing_no_condition.log
 
 # A flip-flop whose scan enable is cut must break its chain.
 scan-shift-fails:

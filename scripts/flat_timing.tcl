@@ -40,7 +40,7 @@ set tile_netlist [input TILE_NETLIST build/signoff/fbf_tile/layout/final.v]
 set top_netlist [input TOP_NETLIST build/signoff/fbf_top/layout/final.v]
 set tile_spef [input TILE_SPEF build/signoff/fbf_tile/parasitics/$corner.spef]
 set top_spef [input TOP_SPEF build/signoff/fbf_top/parasitics/$corner.spef]
-set sdc constraints/fbf_top.$mode.sdc
+set sdc [input FLAT_SDC constraints/fbf_top.$mode.sdc]
 
 set failures 0
 proc result {ok figure text} {
@@ -76,11 +76,42 @@ if {$failures} {
   exit 1
 }
 
-# DESIGN
+# LIBRARIES
+# Each ICG cell has a fall-only arc from CLK to GCLK under the condition ENA + !ENA*SE besides its plain rise and
+# fall arc. Wherever that condition is 1, OpenSTA turns the plain arc off, so in shift, with every test enable held
+# at 1, no rising edge passes a gate. The condition is dropped from a copy of each sequential library, as the
+# sign-off timing does. A closed gate (ENA and SE at 0) still passes no rising edge.
 sta::suppress_msg 1212
 foreach library $libraries {
-  read_liberty $library
+  if {![string match *_SEQ_* [file tail $library]]} {
+    read_liberty $library
+    continue
+  }
+  set handle [open $library rb]
+  set text [read $handle]
+  close $handle
+  if {[string match *.gz $library]} {
+    set text [zlib gunzip $text]
+  }
+  set gates [regexp -all {cell \(ICG} $text]
+  set arcs [regsub -all {(timing_type : combinational_fall;)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$gates == 0 || $arcs != $gates} {
+    result 0 "clock gates" "condition found on $arcs arcs of $gates ICG cells in [file tail $library]"
+    continue
+  }
+  set handle [file tempfile copy .lib]
+  fconfigure $handle -translation binary
+  puts -nonewline $handle $text
+  close $handle
+  read_liberty $copy
+  file delete $copy
 }
+if {$failures} {
+  puts "FLAT TIMING FAIL $mode $corner: libraries not as expected"
+  exit 1
+}
+
+# DESIGN
 read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design fbf_top
@@ -173,17 +204,41 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 result [expr {$setup >= 0}] "setup $mode $corner" [format "worst slack %.1f ps (at least 0)" $setup]
 result [expr {$hold >= 0}] "hold $mode $corner" [format "worst slack %.1f ps (at least 0)" $hold]
 
+# WORST PATHS
+# The three worst endpoints of every path group, clock network expanded. The worst slack among them must be the
+# figure above, so that the report shows the path behind it.
+foreach {check side worst} [list setup max $setup hold min $hold] {
+  sta::redirect_string_begin
+  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+  set report [sta::redirect_string_end]
+  puts "WORST PATHS $check $mode $corner"
+  puts $report
+  set paths [regexp -all -line {^Startpoint: } $report]
+  set slacks [lmap {line slack} [regexp -all -inline -line {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)$} $report] {
+    set slack
+  }]
+  if {!$paths || [llength $slacks] != $paths} {
+    result 0 "paths $check $mode $corner" "$paths paths and [llength $slacks] slack lines in report_checks"
+  } else {
+    set least [tcl::mathfunc::min {*}$slacks]
+    result [expr {abs($least - $worst) <= 0.1}] "paths $check $mode $corner" \
+      [format "%d worst paths reported, the worst at %.1f ps (figure %.1f ps)" $paths $least $worst]
+  }
+}
+
 # CLOCK ARRIVALS
 # Late rising arrival at every flip-flop's clock pin, from the clock port through the SDC's driver and derates
 set arrivals {}
 set unclocked {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+  set clocks [get_property $pin clocks]
+  # Without a clock the timer still gives the clock pin an arrival from the port.
+  if {![llength $clocks] || ![string is double -strict $arrival] || abs($arrival) > 1e9} {
     lappend unclocked [get_full_name $pin]
     continue
   }
-  foreach clock [get_property $pin clocks] {
+  foreach clock $clocks {
     dict lappend arrivals [get_name $clock] [list [get_full_name $pin] $arrival]
   }
 }
@@ -237,7 +292,7 @@ foreach tile $tiles {
     result 0 "tile insertion $corner" "no clock arrival at the entry of $tile"
     continue
   }
-  foreach item [dict get $arrivals core_clk] {
+  foreach item [expr {[dict exists $arrivals core_clk] ? [dict get $arrivals core_clk] : {}}] {
     lassign $item name arrival
     if {[inside $tile $name] && $arrival - $entry > $tile_worst} {
       set tile_worst [expr {$arrival - $entry}]
