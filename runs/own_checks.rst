@@ -99,3 +99,152 @@ held at 1 and OpenSTA passes no edge through such a gate, so shift mode
 fails the clock-arrival item and its spread counts 38,487 flip-flops; that
 item is a limit of the script's timer, listed as a miss.
 
+
+Flat timing with worst paths and clock gates in shift
+-----------------------------------------------------
+
+``scripts/flat_timing.tcl`` now prints the worst paths of every run and
+times the tile flip-flops behind clock gates in shift mode. We ran it on
+the tile in ``build/flow_p7/fbf_tile`` and the top in
+``build/flow3/fbf_top`` (their ``final.v`` and ``final.spef``), the same
+databases that both sign-off runs exported, byte for byte. The four runs
+went one after another on one core with two threads, about 7 minutes each.
+
+What changed in the script:
+
+- For setup and hold, ``report_checks`` prints the three worst endpoints
+  of every path group with the clock network expanded. The run fails when
+  the report holds no path, or when its worst slack is not the slack
+  figure of that run.
+- Each ICG cell of the sequential libraries has a fall-only arc from CLK
+  to GCLK under the condition ENA + !ENA*SE, beside its plain rise and
+  fall arc. The script drops that condition from a copy of each library,
+  as the sign-off timing does with its own copy, and fails when the arc is
+  not found in every ICG cell.
+- A flip-flop whose clock pin has an arrival but no clock now counts as
+  one without a clock arrival. Without any clock the timer still gives
+  every clock pin a finite arrival from the port.
+
+The small case ``tests/cases/icg_shift.tcl`` (``make flat-timing-icg``,
+also run by ``make flat-timing``) times an ICGx1_ASAP7_75t_R with a
+flip-flop behind it, on the RVT SS library in three variants, each in a
+session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate held open by
+     - installed library
+     - clock-gating attributes and state table removed
+     - condition dropped
+   * - nothing (ENA and SE free)
+     - rise 15.35 ps
+     - rise 15.35 ps
+     - rise 15.35 ps
+   * - SE at 1 by set_case_analysis
+     - no rise, no setup path
+     - no rise, no setup path
+     - rise 15.35 ps, setup path
+   * - ENA at 1 by set_case_analysis
+     - no rise, no setup path
+     - no rise, no setup path
+     - rise 15.35 ps, setup path
+   * - SE at 1 from TIEHIx1
+     - no rise, no setup path
+     - no rise, no setup path
+     - rise 15.35 ps, setup path
+
+With ENA and SE at 0, no variant passes a rising edge. A tie cell acts
+exactly like set_case_analysis, and the clock-gating description plays
+no part. ``report_edges`` names the cause. With the condition at 1, the
+timer disables the unconditional CLK to GCLK arc, which alone carries the
+rise, because a conditional arc between the same pins is enabled::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 14.50:15.35
+      v -> v 14.65:15.34
+    CLK -> GCLK combinational
+      Condition: ENA+(!ENA*SE)
+      v -> v 14.40:15.08
+
+In a scratch copy of the case with its edit switched off, the third
+variant failed as it should::
+
+    ICG CASE FAIL edited: SE at 1 by set_case_analysis: rising arrival none at u_flop_port (free gate 15.35), 0 setup paths
+    ICG CASE FAIL edited: 3 checks missed
+
+Results of ``make flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup slack (ps)
+     - -284.2
+     - +107.4
+     - +479.2
+     - +633.3
+   * - hold slack (ps)
+     - -18.8
+     - -43.5
+     - -18.8
+     - -43.5
+   * - flip-flops without a clock arrival
+     - 0
+     - 0
+     - 0 (was 32,768)
+     - 0 (was 32,768)
+   * - core_clk spread over both levels (ps, at most 100)
+     - 124.9
+     - 108.7
+     - 124.9 over 71,255 flip-flops (was 38,487)
+     - 108.7 over 71,255 flip-flops
+   * - largest arrival at a tile flip-flop (ps, at most 595)
+     - 531.2
+     - 392.6
+     - 531.2
+     - 392.6
+   * - the tile's own insertion (ps, plan 260)
+     - 198.1
+     - 134.8
+     - 198.1
+     - 134.8
+
+The func figures are unchanged. Shift setup moved by 0.1 ps at SS and
+0.5 ps at FF, because the port budgets count from the mean clock arrival,
+which now takes in the gated flip-flops. The runs still fail on setup at
+func SS, on hold at every corner and on the core_clk spread.
+
+The paths show the causes. The worst setup path at func SS runs from
+``u_input_stage.g_row_copy[1].eob_reg`` to
+``g_tile[4].u_tile/u_control.last_spectrum_reg`` (-284.2 ps). The flop's
+output drives 41.3 fF with 545.6 ps of slew, and the tile's first hold
+buffer (``hold6670``) then takes 486.9 ps. The worst hold path at FF runs
+from ``g_tile[6].u_tile/u_rotator.xout_data[38]_reg`` to
+``u_exchange.source[998]_reg`` (-43.5 ps), and the worst at SS from
+``u_image_drain.out_data[25]_reg`` to ``u_image_drain.step[7]_reg``
+(-18.8 ps).
+
+The sign-off timing also enables recovery and removal checks and the
+inferred clock-gating checks. The flat script enables neither, so those
+checks are not covered here.
+
+``make flat-timing-fails`` ran on the placed netlists of the same two
+folders and passed, with these three bad inputs:
+
+- Parasitics of a single net. The run printed its 9 setup and 6 hold
+  paths and still ended in ``FLAT TIMING FAIL func SS: 6 figures missed``
+  with a failing exit status, so the printed paths hide no failure.
+- An SDC without clocks (``tests/cases/flat_timing_no_clock.sdc``). Setup
+  and hold, whose test is unchanged, read as passing at a worst slack of
+  1e42 ps. The paths item fails (``0 paths and 0 slack lines
+  in report_checks``), and so does the clock-arrival item (71,310
+  flip-flops without a clock).
+- Sequential libraries with the condition deleted. The run stopped before
+  timing with ``condition found on 0 arcs of 10 ICG cells`` for the LVT and
+  SLVT libraries.
