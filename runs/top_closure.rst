@@ -114,3 +114,63 @@ Extraction alone damages every routed net, so the cause is established.
 The ECO now reads a SPEF written by a session of its own
 (``flow/lib/route_extract.tcl``, make target ``route.spef``), and the
 database it routes again is never extracted.
+
+The ECO then ran on the routed top of run P8a (8 threads). On the SPEF
+of its own extraction it found 168 slew violations and 1,134 hold
+endpoints (worst -35.7 ps at FF), buffered four scan outputs, inserted 65
+slew buffers, resized 71 cells and inserted 2,281 hold buffers (hold to
++10.0 ps, no setup violation), and routed 4,393 nets again. Detailed
+routing went from 23,199 violations in its first pass to 29 in its
+thirteenth and 1 in its fourteenth, and then held that one (an M2 spacing
+against the edge of tile 6) for the remaining 38 passes. The stage then
+stopped in check_placement: 9 resized cells overlapped their neighbours,
+because every cell had been locked before repair and a resized cell kept
+its lock at its new size.
+
+Three changes followed, all in ``flow/lib/route_eco.tcl``: a resized cell
+is unlocked before legalization; detailed routing stops after 24 passes,
+and what it leaves has its nets' wires destroyed and routed again from a
+new global route, up to twice; and the stage fails if any routing
+violation remains.
+
+Congestion
+----------
+
+Global route of run P7 left 416 gcells of overflow, 376 on M6, and
+detailed routing was started on them. The map of its congestion report
+(`P7 overflow <fbf_top_congestion_p7.png>`_) puts every overflowing gcell on
+a tile edge beside a vertical channel, most of them in the middle tile
+rows. The report names the nets there: of 762, 451 are nets between repair
+buffers, 208 run from a buffer to an exchange source or destination
+register, 72 are the exchange's middle-stage nets and 21 its tile outputs.
+These are the exchange's long source-to-middle and middle-to-destination
+nets. Their buffers can stand only in the channels, so each net leaves M6
+and M7 at the tile edge to reach its buffer and climbs back, and each
+overflowing gcell was short of exactly one track (capacity 3, usage 4).
+
+M6 and M7 carry no cell pins, yet the flow kept 10% of their tracks in
+reserve. With no reserve on them, the first global route of run P8a and all
+three of run P8 (one first pass, two after the clock rounds) ended with no
+overflow on any layer, in 1 min 42 s to 3 min 2 s a pass against 7 to
+10 min before. Detailed routing of run P8 then took eight passes from
+14,825 violations to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M6 and M7 reserve
+     - overflowing gcells after the last global route
+     - detailed routing
+   * - P7
+     - 10%
+     - 416 (376 on M6)
+     - started on overflow
+   * - P8a
+     - 0
+     - 0
+     - 14,897 to 0 violations in eight passes
+   * - P8
+     - 0
+     - 0
+     - 14,825 to 0 violations in eight passes

@@ -107,11 +107,9 @@ set global_route_options {-congestion_iterations 20 -allow_congestion}
 # capacitance and hold are repaired on the routed top instead.
 set repair_after_global_route 0
 
-# The routed ECO is off for the top. Its first try repaired slew, capacitance and hold on extracted parasitics (5 scan
-# outputs buffered, 83 slew buffers, 2,443 hold buffers) and routed 4,566 nets again, and detailed routing then
-# reported 2,343,379 violations after its first pass. The routed database goes on unchanged; its misses are listed.
+# The routed ECO repairs slew, capacitance and hold on the parasitics extracted from the routed top in a session of its
+# own. Extracting in the ECO's session left 2,343,379 routing violations after one pass of its first try.
 set repair_after_route 1
-set skip_route_eco 1
 
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc

@@ -48,7 +48,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [list $inst [[$inst getMaster] getName]]
   }
 }
 global_route -start_incremental
@@ -74,8 +74,17 @@ if {$repair_after_route} {
   repair_timing -setup -repair_tns 100
 }
 
+# A resized cell keeps the lock of its old size, and a larger one then overlapped its neighbours (run P8a), so it is
+# unlocked before legalization.
+foreach entry $locked {
+  lassign $entry inst master
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
-foreach inst $locked {
+foreach entry $locked {
+  set inst [lindex $entry 0]
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
@@ -93,10 +102,41 @@ foreach net [signal_nets] {
 }
 puts "route eco: $changed nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+# The router's last passes repeat themselves on a violation it can't clear, so it stops at 24 and hands what is left to
+# the attempts below.
+set route_passes 24
 if {$changed} {
-  detailed_route -output_drc $report_dir/route_eco_drc.rpt -verbose 1
-  check_antennas -report_file $report_dir/route_eco_antennas.txt
+  detailed_route -output_drc $report_dir/route_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
 }
+
+# A violation that the router leaves goes with its nets: their wires are destroyed and they are routed again from a
+# new global route. In run P8a one M2 spacing violation against a tile edge stayed through 40 passes.
+for {set attempt 1} {$changed && $attempt <= 2} {incr attempt} {
+  set handle [open $report_dir/route_eco_drc.rpt]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  if {![llength $names]} break
+  global_route -start_incremental
+  set nets 0
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr nets
+  }
+  puts "route eco: attempt $attempt routes again the $nets nets of the violations left"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$attempt.rpt
+  detailed_route -output_drc $report_dir/route_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
+}
+if {$changed} {
+  set handle [open $report_dir/route_eco_drc.rpt]
+  set left [regexp -all {violation type:} [read $handle]]
+  close $handle
+  if {$left} {
+    error "route eco: $left routing violations left, see $report_dir/route_eco_drc.rpt"
+  }
+}
+check_antennas -report_file $report_dir/route_eco_antennas.txt
 
 check_placement -verbose
 check_vt_share
