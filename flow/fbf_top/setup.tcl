@@ -110,6 +110,7 @@ set repair_after_global_route 0
 # The routed ECO repairs slew, capacitance and hold on the parasitics extracted from the routed top in a session of its
 # own. Extracting in the ECO's session left 2,343,379 routing violations after one pass of its first try.
 set repair_after_route 1
+set eco_reroute_all 1
 
 # TIMING
 set sdc_func constraints/fbf_top.func.sdc

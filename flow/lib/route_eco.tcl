@@ -51,7 +51,11 @@ foreach inst [$block getInsts] {
     lappend locked [list $inst [[$inst getMaster] getName]]
   }
 }
-global_route -start_incremental
+# A level that routes every net again after its repairs needs no incremental global route.
+set reroute_all [expr {[info exists eco_reroute_all] && $eco_reroute_all}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 
 # PORT BUFFERS
 # A port that meets logic directly gets its buffer on the routed database.
@@ -101,12 +105,28 @@ foreach net [signal_nets] {
   }
 }
 puts "route eco: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+if {$reroute_all && $changed} {
+  # Every wire goes, and the level routes from a new global route with the settings of its global-route stage. On
+  # the top, routing only the changed nets stopped twenty minutes in on a pin of an unchanged net that the new cells
+  # had left without an access point (DRT-1231).
+  foreach net [signal_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  dict for {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_report_file $report_dir/congestion_eco.rpt -verbose {*}$global_route_options
+} elseif {!$reroute_all} {
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+}
 # The router's last passes repeat themselves on a violation it can't clear, so it stops at 24 and hands what is left to
 # the attempts below.
 set route_passes 24
 if {$changed} {
-  detailed_route -output_drc $report_dir/route_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
+  detailed_route -output_drc $report_dir/route_eco_drc.rpt {*}[expr {$reroute_all ? {} : "-droute_end_iter $route_passes"}] \
+    -verbose 1
 }
 
 # A violation that the router leaves goes with its nets: their wires are destroyed and they are routed again from a
