@@ -2,18 +2,18 @@ name,figure,value
 fbf_tile,bench_beams_per_cycle,128
 fbf_tile,bench_cycles,6376
 fbf_tile,bench_latency_cycles,19
-fbf_tile,cell_area_um2,4307.63
-fbf_tile,core_area_um2,8230.12
-fbf_tile,die_area_um2,8626.69
+fbf_tile,cell_area_um2,4331.47
+fbf_tile,core_area_um2,7464.96
+fbf_tile,die_area_um2,7842.87
 fbf_tile,excepted_endpoints,0
 fbf_tile,exceptions,2
-fbf_tile,hold_slack_ns,0.006375
+fbf_tile,hold_slack_ns,0.004868
 fbf_tile,period_ns,1
-fbf_tile,power_mw,11.8465
-fbf_tile,setup_slack_ns,0.021036
-fbf_tile,synth_cells,26494
+fbf_tile,power_mw,11.895
+fbf_tile,setup_slack_ns,0.021692
+fbf_tile,synth_cells,26628
 fbf_tile,timed_endpoints,15976
-fbf_tile,wire_length_um,112907
+fbf_tile,wire_length_um,110698
 fbf_top,bench_beams_per_cycle,128
 fbf_top,bench_cycles,6376
 fbf_top,bench_latency_cycles,19
