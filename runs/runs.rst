@@ -179,6 +179,56 @@ and DRC are given only where the stage produces them.
      - pass (388 windows)
      -
      - `top sign-off <top_signoff.rst>`_
+   * - P8a
+     - fbf_tile
+     - sign-off at the 58% outline (88.56 um die), synthesis of 07d4157's flow
+     - +23.0
+     -
+     - +6.3
+     - 0
+     - pass
+     - 4,311.8
+     - `top closure <top_closure.rst>`_
+   * - P8a
+     - fbf_top
+     - routed ECO trial on the P8a tile, stopped in check_placement
+     - +119.1 (global route)
+     -
+     - -30.3 (global route)
+     - 0
+     - 1 (router)
+     - 5,722.5
+     - `top closure <top_closure.rst>`_
+   * - P8
+     - fbf_tile
+     - sign-off, arrays mapped to registers in synthesis (recorded)
+     - +21.7
+     -
+     - +4.9
+     - 0
+     - pass
+     - 4,331.5
+     - `top closure <top_closure.rst>`_
+   * - P8
+     - fbf_top
+     - GDS, 420.288 um die, routed ECO with every net routed again
+     - +102.5 (global route)
+     -
+     - -9.5 (global route)
+     - 0
+     - 0 (router)
+     - 5,834.2
+     - `top closure <top_closure.rst>`_
+   * - P8-S
+     - fbf_top
+     - whole sign-off run (recorded)
+     - +66.3
+     -
+     - -9.8 (FF, 22 endpoints)
+     -
+     - pass (370 windows)
+     -
+     - `top closure <top_closure.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

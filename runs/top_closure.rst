@@ -87,6 +87,17 @@ M2 rail segment has a via stack at least every 11 um (two M5 strap pitches,
 exactly the three rails above and fails; with the new halo it passes on
 all 7,245 rail segments of the same netlist.
 
+Run P8's sign-off (files of c39e5c1, 241.4 mW) reads 1.50% on VDD
+(10.5 mV, at the supply terminal of tile 15) and 1.56% on VSS (10.9 mV,
+tile 12), against 2.5%: `VDD <fbf_top_ir_vdd.png>`_,
+`VSS <fbf_top_ir_vss.png>`_. The worst standard-cell nodes are 9.8 mV on
+VDD (``place7885``, beside the vertical channel at x = 105 um) and 8.4 mV
+on VSS (``clock_v0_r2_chain0``). The grid's derivation in the plan (Power
+grid of the top) expected about 1.3% at the worst channel cell and 0.5%
+over a tile; sign-off lumps each tile's 17 mA at one terminal, which reads
+1.5%. Summed with the tile's own 0.16% and 0.145%, ``make targets`` gives
+1.66% on VDD and 1.70% on VSS against 3%.
+
 Routed ECO
 ----------
 
@@ -174,3 +185,108 @@ overflow on any layer, in 1 min 42 s to 3 min 2 s a pass against 7 to
      - 0
      - 0
      - 14,825 to 0 violations in eight passes
+
+Setup on the burst markers
+--------------------------
+
+Run P7 missed setup by 150.3 ps at SS from ``g_row_copy[1].eob_reg`` to
+``g_tile[4].u_tile/sample_eob``. Read on run P7's global-route database,
+the net had one buffer at x = 109 um and one inverter at x = 214 um, in the
+middle of the row, which drove all four tiles' pins (x = 15 to 330 um) over
+85.6 fF of wire: 1,117 ps of slew at the first tile. The same shape held
+for every marker and active-shift net of a row: placement put the repair
+cells at the centre of the loads and the legalizer in the nearest channel.
+
+The floorplan stage now chains each net whose loads are the same input of
+a row's four tiles (``sample_valid``, ``sample_sob``, ``sample_eob``,
+``beam_shift``) through fixed buffers, one in the channel or ring just
+outside each tile's pin, from the nearest to the farthest: 24 nets, 96
+buffers. Run P8's sign-off meets setup at every corner; its worst core_clk
+path at SS is a port path (``in_eob`` to ``g_row_copy[3].eob_reg``,
++66.3 ps), and the flat timing of both levels meets func SS at +21.7 ps,
+inside a tile.
+
+Clock
+-----
+
+Run P7 had one clock pin at 78.4 ps of slew at TT
+(``u_reset_sync.u_core_sync.q_reg``), 100 um from its leaf buffer: the
+tree builder had put it in a cluster of the far end of its segment. After
+the tree, a sink more than 40 um from its leaf buffer now moves to the
+nearest leaf buffer of its segment, or of any segment (32 sinks in run P8).
+Run P8's sign-off passes clock slew at every corner.
+
+The spread over both levels is budgeted in the plan (Floorplan and
+budgets): 40 ps over a tile's own flip-flops, 10 ps between tile pins,
+segment means within 15 ps of the tile flip-flops' middle and 40 ps within
+a segment. Run P8's tile spans 32.9 ps (its sign-off skew). The balance on
+global-route parasitics ran two rounds, and each whole global route that
+follows a round moves the segment means again: after the first round of run
+P8 they lay from -29.3 to +26.6 ps, after the second from -22.8 to +17.9 ps.
+The ECO's second global and detailed route moved them once more. Flat
+timing of both levels gives 110.8 ps at SS (miss) and 88.6 ps at FF, against
+124.9 and 108.7 ps in run P7; the largest arrival at a tile flip-flop is
+517.3 ps at SS (limit 595). The port registers now miss their own spread by
+1.6 ps (51.6 ps at SS against 50). The segment means do not hold because
+they are set on one global route and timed on another; the next step is to
+balance on the routed top's extracted parasitics in the ECO, before its
+repairs.
+
+Hold and slew
+-------------
+
+Run P7's hold misses (-36.3 ps at FF on 493 endpoints) ran from the
+vertical-channel segments to the horizontal ones, whose arrivals at FF lay
+up to 104 ps apart (``middle[1620]`` at 271.1 ps, ``destination[1620]`` at
+375.3 ps). With the ECO on, run P8 repaired hold and slew on its routed
+parasitics, but routing every net again afterwards moved the clock and the
+wires: its sign-off leaves hold -9.8 ps at FF on 22 endpoints and -0.14 ps
+at TT on 1, and 130 pins over the slew limit at SS (worst 522 ps), 8 at TT
+and 1 at FF.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - run P7 (sign-off of ddadfe6's files)
+     - run P8 (sign-off of c39e5c1's files)
+   * - static IR drop
+     - 11.55% VDD, 8.78% VSS (fail)
+     - 1.50% VDD, 1.56% VSS (pass)
+   * - global-route overflow
+     - 416 gcells
+     - 0
+   * - setup at SS
+     - -150.3 ps on 3 endpoints
+     - +66.3 ps (pass)
+   * - hold at FF
+     - -36.3 ps on 493 endpoints
+     - -9.8 ps on 22 endpoints (open)
+   * - slew at SS
+     - 282 pins over
+     - 130 pins over (open)
+   * - clock pin slew
+     - 78.4 ps at TT (fail)
+     - 31.8 ps (pass)
+   * - port register spread, SS
+     - pass
+     - 51.6 ps against 50 (open)
+   * - core_clk spread over both levels (flat timing)
+     - 124.9 ps SS, 108.7 ps FF
+     - 110.8 ps SS (miss), 88.6 ps FF
+   * - die
+     - 437.568 um square
+     - 420.288 um square (176,642 um2, goal at most 182,300)
+   * - DRC, LVS
+     - pass (388 windows)
+     - pass (370 windows)
+
+The three open classes come from the same step: the ECO repaired hold and
+slew on the routed top's parasitics and then routed every net again, which
+moved the clock arrivals and the wires that the repair had been judged on.
+What has not been tried: a second ECO round on run P8's own extraction
+(routing only the changed nets, with the access-point failure handled), and
+the clock balance on extracted parasitics before the ECO's repairs.
