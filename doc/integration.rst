@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``fbf_top`` is a hard macro of 437.568 um square that forms 256 beams from
+``fbf_top`` is a hard macro of 420.288 um square (P8) that forms 256 beams from
 the samples of a 16 x 16 antenna station and drains one 256-power image per
 burst. It holds sixteen ``fbf_tile`` macros in a 4 x 4 array under its own
 logic, and it runs on ``core_clk`` at 1.0 GHz and ``cfg_clk`` at 50 MHz. The
@@ -9,19 +9,17 @@ station ASIC places two instances, one for each polarization. The arithmetic,
 the burst rules and the ports are specified in the Iapetus-FBF specification
 and in Interfaces.
 
-The block is **not signed off**. Its open items are listed at the end. The
-figures below come from the current layouts, both of which are being rebuilt:
+The block is **not signed off**. Its open items are listed at the end.
+Every figure below names the run it comes from:
 
-* T-D, the tile of the run record *Tile clock tree, routing and the first
-  whole sign-off run*, which passed sign-off;
-* P7, the top of the run record *Top rebuild from the frozen RTL*, and P7-S,
-  its whole sign-off run (*Top sign-off, whole run on the rebuilt top*).
+* P8, the tile at its 58% outline (88.56 um die, 86.4 um core) and the top
+  built on it (420.288 um die), both from the run record *Closure of the top
+  by class*. The tile's recorded sign-off run on P8 passed every check.
+* P8-S, the top's whole sign-off run on P8.
 
-Every figure that is tagged T-D, P7 or P7-S will change with the new layouts.
-The commands that made them (``make handoff``, ``make readback``, ``make
-flat-timing``, ``make scan-shift``, ``make targets`` and ``signoff run``) are
-to be run again on the new final databases, and these notes refreshed from
-their output.
+The project's own checks (``make flat-timing``, ``make scan-shift`` and
+``make targets``) ran on the final netlists of P8, the flat timing with the
+parasitics of the tile's sign-off and of P8-S.
 
 Hand-off views
 --------------
@@ -75,11 +73,13 @@ both Verilog files, and flat parasitics need the tile's SPEF once for each of
 the sixteen instances. ``make views`` copies the LEF and the SS and FF
 Liberty files of both levels into ``views/``, where they are committed, and
 sign-off requires them to equal a fresh hand-off (``[[rebuilt]]``). Each of
-these files names its generator in its first line. No view of the current
-layouts is committed, since they are being rebuilt. On T-D and P7 the
-hand-off's LEF and Liberty files equal the flow's own views, and its
-netlists and parasitics those of the final stage, apart from the generator
-line and the date in the SPEF header.
+these files names its generator in its first line. The committed views are
+those of P8 at both levels, equal byte for byte to its hand-off.
+
+On P8 the hand-off's LEF and Liberty files of both levels are byte for byte
+the flow's own views, its netlists are those of the final stage, and its
+parasitics differ from the final stage's only in the date of the SPEF
+header.
 
 ``make readback`` reads ``views/fbf_top.lef`` and the SS and FF Liberty
 files in a fresh session with the ASAP7 platform, instantiates the block in
@@ -89,20 +89,21 @@ and on any pin that is missing from the LEF or either Liberty file, has the
 wrong direction, does not touch the outline or has no timing arc.
 ``make readback-fails`` requires it to stop on a LEF without ``in_valid``
 and on a Liberty file cut short. The pin and port tables below are its
-output on the hand-off views of P7.
+output on the hand-off views of P8 (``make readback
+READBACK_VIEWS=build/handoff/fbf_top``), which it read without a fault.
 
 Outline and pins
 ----------------
 
-The outline is 437.568 x 437.568 um (191,466 um2, P7). Every signal pin is a
+The outline is 420.288 x 420.288 um (176,642 um2, P8). Every signal pin is a
 0.032 x 0.128 um shape on the outline, on M6 at the west and east edges and
 on M7 at the south edge. The north edge has no pin. The LEF obstructs M1 to
-M9 and the threshold-voltage layers from the south edge to y = 436.880 um,
+M9 and the threshold-voltage layers from the south edge to y = 419.063 um,
 so the chip routes nothing over the block. M8 and M9 inside the block carry
 its supply grid.
 
 Positions run from the block's south-west corner along each edge, in the
-R0 orientation (P7).
+R0 orientation (P8).
 
 .. list-table::
    :header-rows: 1
@@ -114,61 +115,61 @@ R0 orientation (P7).
    * - west
      - M6
      - ``in_data[0:127]``, ``in_data[512:639]`` (tile row 0)
-     - 15.184 to 107.728, pitch 0.363
+     - 15.184 to 103.440, pitch 0.346
    * - west
      - M6
      - ``in_data[128:255]``, ``in_data[640:767]`` (tile row 1)
-     - 120.080 to 212.624, pitch 0.363
+     - 115.728 to 203.984, pitch 0.346
    * - west
      - M6
      - ``in_valid``, ``in_sob``, ``in_eob``
-     - 213.264, 214.160, 215.120
+     - 204.624, 205.520, 206.480
    * - west
      - M6
      - ``in_channel[0:9]``
-     - 216.016 to 224.336, pitch 0.924
+     - 207.376 to 215.696, pitch 0.924
    * - west
      - M6
      - ``in_data[256:383]``, ``in_data[768:895]`` (tile row 2)
-     - 224.976 to 317.456, pitch 0.363
+     - 216.336 to 304.528, pitch 0.346
    * - west
      - M6
      - ``in_data[384:511]``, ``in_data[896:1023]`` (tile row 3)
-     - 329.872 to 422.352, pitch 0.363
+     - 316.880 to 405.072, pitch 0.346
    * - east
      - M6
      - ``out_valid``
-     - 175.696
+     - 168.784
    * - east
      - M6
      - ``out_data[0:63]``
-     - 177.040 to 261.840, pitch 1.346
+     - 170.064 to 251.536, pitch 1.293
    * - south
      - M7
      - ``cfg_clk``, ``cfg_rst_n``, ``ring_en``, ``ring_in``, ``ring_out``, ``scan_cfg_in``, ``scan_cfg_out``
-     - 50.000, 62.480, 75.024, 87.504, 99.984, 112.528, 125.008
+     - 48.016, 60.048, 72.080, 84.048, 96.080, 108.048, 120.080
    * - south
      - M7
      - ``core_rst_n``, ``scan_en``, ``core_clk``
-     - 198.544, 210.576, 218.768
+     - 190.736, 202.256, 210.128
    * - south
      - M7
      - ``scan_in[0:15]``
-     - 247.376 to 317.072, pitch 4.646
+     - 237.584 to 304.592, pitch 4.467
    * - south
      - M7
      - ``scan_out[0:15]``
-     - 321.744 to 391.504, pitch 4.651
+     - 309.072 to 376.016, pitch 4.463
 
-The edges and layers are set by the pin groups of the top's flow settings
-and stay with the new top. The positions follow the tile rows and will move
-with the new outline.
+The edges and layers are set by the pin groups of the top's flow settings.
+The positions follow the tile rows, so they moved with the outline from P7
+to P8, and the order of the pins did not change.
 
 Orientations
 ~~~~~~~~~~~~
 
 The read-back places the block in all eight orientations and counts the pins
-whose layer runs along their edge.
+whose layer runs along their edge (P8).
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +200,7 @@ Supplies
 
 The block has one supply, VDD, and its ground, VSS, at 0.63 V (SS) to
 0.77 V (FF). Its supply pins are the M9 straps, all running from south to
-north (P7).
+north (P8).
 
 .. list-table::
    :header-rows: 1
@@ -212,16 +213,16 @@ north (P7).
      - extent (y, um)
    * - VDD
      - M9
-     - 40
+     - 39
      - 1.6 um
-     - 6.080 to 427.280, every 10.8
-     - 1.071 to 436.329
+     - 6.080 to 416.480, every 10.8
+     - 1.071 to 419.049
    * - VSS
      - M9
-     - 41
+     - 39
      - 1.6 um
-     - 4.080 to 436.080, every 10.8
-     - 1.071 to 436.880
+     - 4.080 to 414.480, every 10.8
+     - 1.071 to 419.049
 
 The chip feeds the block through bumps placed directly over it, and this
 plan is a requirement on the chip. It is the plan that the top's floorplan
@@ -231,41 +232,48 @@ script enters into sign-off's drop analysis:
 * VDD bump centres stand at (25 + 50i, 25 + 50j) um and VSS bump centres at
   (50 + 50i, 50 + 50j) um from the block's south-west corner, so the two
   grids are offset by half a pitch in both directions;
-* only bumps whose footprint lies inside the outline count, which gives 81
-  VDD and 64 VSS bumps at 437.568 um;
+* only bumps whose footprint lies inside the outline count, which gives 64
+  VDD and 64 VSS bumps at 420.288 um (P8);
 * each bump must connect to every M9 strap of its net under its footprint
   (one or two straps), since the analysis feeds the grid at points every
   4 um along those straps within 6 um of the bump centre.
 
-The workload of the testbench draws 242.4 mW at TT (P7-S, each tile counted
-at its own run's 11.85 mW), which is 346 mA on each rail at 0.70 V, or 4.3
-mA per VDD bump and 5.4 mA per VSS bump on average. Power at SS and FF was
-not measured.
+On P8, 32 VDD bumps have two straps under their footprint and 32 have one.
+Of the VSS bumps, 24 have two and 40 have one. The floorplan writes 384 VDD
+points and 352 VSS points for sign-off.
+
+The workload of the testbench draws 241.4 mW at TT (P8-S, each tile counted
+at its own run's 11.9 mW, 190.3 mW for the sixteen), which is 345 mA on
+each rail at 0.70 V, or 5.4 mA per bump on average on either rail. Power at
+SS and FF was not measured.
 
 The specification allows the block 3% of static drop on each rail, from the
 bumps to the cells, and shares all of it between the levels: 2.5% for the
 top and 0.5% for the tile. No part of the 3% is left to the chip, so the
-drop from the package to the bumps comes out of the chip's own budget. The
-block does not meet its share today.
+drop from the package to the bumps comes out of the chip's own budget. On
+P8 both levels meet their shares.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - top (P7-S)
-     - tile (T-D)
-     - sum (``make targets``)
+     - top (P8-S)
+     - tile (P8)
+     - sum (``make targets``, P8)
      - limit
    * - VDD
-     - 11.55%
-     - 0.14%
-     - 11.7%
+     - 1.50% (10.5 mV)
+     - 0.16% (1.12 mV)
+     - 1.66%
      - 3%
    * - VSS
-     - 8.78%
-     - 0.16%
-     - 8.94%
+     - 1.56% (10.9 mV)
+     - 0.145% (1.02 mV)
+     - 1.70%
      - 3%
+
+The worst node of the top is a tile's supply terminal on both rails (tile 15
+on VDD, tile 12 on VSS).
 
 Clocks
 ------
@@ -275,7 +283,7 @@ to each other. The ring is the only logic on ``cfg_clk``, and the two
 domains meet only in its handshakes. In shift mode the same ports carry the
 scan clocks at 100 MHz on the same trees, with every clock gate held open by
 ``scan_en``, so the scan clocks see the insertion of func mode. Sign-off
-reads the same mean arrivals in both modes (P7-S).
+reads the same mean arrivals in both modes (P8-S).
 
 The chip must balance its own registers that face the block against the
 arrivals below, not against the Liberty model's clock tree path (see Known
@@ -292,49 +300,53 @@ port.
      - FF (ps)
      - source
    * - the top's 8,983 registers
-     - 347.1 to 496.5
-     - 245.7 to 373.3
-     - ``make handoff``, P7
+     - 347.8 to 496.6
+     - 253.4 to 364.0
+     - ``make handoff``, P8
    * - registers behind ``in_data``
-     - 347.1 to 461.1
-     - 247.9 to 342.3
-     - ``make handoff``, P7
+     - 347.8 to 453.0
+     - 253.4 to 335.0
+     - ``make handoff``, P8
    * - registers behind ``in_valid``, ``in_sob``, ``in_eob``
-     - 380.6 to 465.3
-     - 273.9 to 342.0
-     - ``make handoff``, P7
+     - 370.3 to 452.9
+     - 272.5 to 335.3
+     - ``make handoff``, P8
    * - registers behind ``in_channel``
-     - 393.0 to 456.6
-     - 284.3 to 338.8
-     - ``make handoff``, P7
+     - 371.2 to 447.9
+     - 273.6 to 332.6
+     - ``make handoff``, P8
    * - registers before ``out_valid``, ``out_data``
-     - 361.9 to 466.1
-     - 259.2 to 337.5
-     - ``make handoff``, P7
+     - 381.9 to 479.6
+     - 279.6 to 347.9
+     - ``make handoff``, P8
    * - registers before ``scan_out``
-     - 350.2 to 456.2
-     - 248.1 to 334.6
-     - ``make handoff``, P7
+     - 352.0 to 464.2
+     - 257.6 to 339.0
+     - ``make handoff``, P8
    * - first stage of the ``core_rst_n`` synchronizer
-     - 363.2 to 414.5
-     - 254.5 to 290.0
-     - ``make handoff``, P7
+     - 388.0 to 441.9
+     - 279.5 to 318.0
+     - ``make handoff``, P8
    * - clock pins of the sixteen tiles
-     - 210.3 to 322.0
-     - 156.5 to 251.2
-     - ``make handoff``, P7
+     - 226.2 to 311.3
+     - 172.6 to 241.6
+     - ``make handoff``, P8
+   * - the tile's 3,892 registers, from the tile's clock pin
+     - 128.8 to 185.3
+     - 88.9 to 127.4
+     - ``make handoff``, tile of P8
    * - mean over the top's registers
-     - 426.6
-     - 304.6
-     - sign-off, P7-S
+     - 432.4
+     - 312.0
+     - sign-off, P8-S
    * - latest tile flip-flop (limit 595 ps at SS)
-     - 531.2
-     - 392.6
-     - ``make flat-timing``, P7 and T-D
+     - 517.3
+     - 381.8
+     - ``make flat-timing``, P8
    * - spread over the flip-flops of both levels (limit 100 ps)
-     - 124.9
-     - 108.7
-     - ``make flat-timing``, P7 and T-D
+     - 110.8
+     - 88.6
+     - ``make flat-timing``, P8
 
 .. list-table::
    :header-rows: 1
@@ -344,21 +356,21 @@ port.
      - FF (ps)
      - source
    * - the ring's 55 registers
-     - 100.6 to 130.4
-     - 83.6 to 109.1
-     - ``make handoff``, P7
+     - 96.5 to 122.2
+     - 80.5 to 101.9
+     - ``make handoff``, P8
    * - registers behind ``ring_en``, ``ring_in``, ``scan_cfg_in``
-     - 100.6 to 121.6
-     - 83.6 to 101.3
-     - ``make handoff``, P7
+     - 96.6 to 122.2
+     - 80.6 to 101.9
+     - ``make handoff``, P8
    * - registers before ``ring_out``, ``scan_cfg_out``
-     - 100.6 to 115.3
-     - 83.6 to 95.3
-     - ``make handoff``, P7
+     - 96.6 to 112.6
+     - 80.6 to 93.9
+     - ``make handoff``, P8
    * - mean over the ring's registers
-     - 152.0
-     - 110.2
-     - sign-off, P7-S
+     - 139.6
+     - 103.2
+     - sign-off, P8-S
 
 Port timing
 -----------
@@ -422,81 +434,81 @@ data. Clock to output is the arrival at the pin with 5 fF of load.
      - hold FF
    * - ``in_data`` (1,024)
      - ``core_clk``
-     - -173.3
-     - 290.6
-     - -163.5
-     - 251.0
+     - -172.8
+     - 291.6
+     - -170.6
+     - 248.4
    * - ``in_channel`` (10)
      - ``core_clk``
-     - -241.1
-     - 305.4
-     - -213.5
-     - 250.3
+     - -156.5
+     - 263.9
+     - -169.2
+     - 232.8
    * - ``in_valid``
      - ``core_clk``
-     - -64.4
-     - 309.3
-     - -90.3
-     - 248.9
+     - -62.8
+     - 242.3
+     - -119.4
+     - 222.4
    * - ``in_sob``
      - ``core_clk``
-     - 33.8
-     - 298.2
-     - -43.4
-     - 244.5
+     - -46.6
+     - 287.8
+     - -115.3
+     - 247.1
    * - ``in_eob``
      - ``core_clk``
-     - -26.8
-     - 291.7
-     - -69.8
-     - 240.8
+     - 5.2
+     - 211.9
+     - -80.9
+     - 197.3
    * - ``ring_en``
      - ``cfg_clk``
-     - 214.4
-     - -1.9
-     - 109.2
-     - 10.9
+     - 312.9
+     - -15.0
+     - 149.2
+     - 10.0
    * - ``ring_in``
      - ``cfg_clk``
-     - 137.4
-     - -94.0
-     - 58.3
-     - -31.9
+     - 52.6
+     - -6.5
+     - 15.0
+     - 13.6
    * - ``scan_en``
      - ``core_clk``
-     - 1,124.5
-     - 318.9
-     - 609.1
-     - 239.5
+     - 1,511.6
+     - 303.2
+     - 863.8
+     - 235.0
    * - ``scan_en``
      - ``cfg_clk``
-     - 597.6
-     - -253.4
-     - 381.5
-     - -147.1
+     - 1,147.7
+     - -95.3
+     - 754.1
+     - -36.8
    * - ``scan_in`` (16)
      - ``core_clk``
-     - 2.5
-     - 278.7
-     - -16.1
-     - 226.7
+     - -71.9
+     - 305.7
+     - -78.7
+     - 241.6
    * - ``scan_cfg_in``
      - ``cfg_clk``
-     - 8.9
-     - 45.4
-     - -28.0
-     - 50.3
+     - 33.6
+     - 1.3
+     - -15.5
+     - 36.8
    * - ``core_rst_n``
      - ``core_clk``
-     - -341.4
+     - -366.1
      - none
-     - -246.0
+     - -270.9
      - none
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - -36.2
+     - 6.7
      - none
-     - -41.7
+     - -15.4
      - none
 
 .. list-table::
@@ -508,30 +520,30 @@ data. Clock to output is the arrival at the pin with 5 fF of load.
      - clock to output FF
    * - ``out_valid``
      - ``core_clk``
-     - 529.4 to 533.4
-     - 352.3 to 352.8
+     - 587.8 to 588.5
+     - 386.9 to 388.4
    * - ``out_data`` (64)
      - ``core_clk``
-     - 519.3 to 642.4
-     - 347.6 to 419.4
+     - 540.4 to 656.8
+     - 369.7 to 429.0
    * - ``scan_out`` (16)
      - ``core_clk``
-     - 517.6 to 802.5
-     - 340.3 to 582.3
+     - 543.7 to 785.4
+     - 359.4 to 598.8
    * - ``ring_out``
      - ``cfg_clk``
-     - 389.0 to 391.7
-     - 251.0 to 256.7
+     - 315.4 to 316.2
+     - 213.9 to 219.9
    * - ``scan_cfg_out``
      - ``cfg_clk``
-     - 296.4 to 297.2
-     - 200.3 to 201.6
+     - 312.8 to 317.5
+     - 214.0 to 215.4
 
-All figures are in ps, from ``make readback`` on the views of P7. With the
+All figures are in ps, from ``make readback`` on the views of P8. With the
 edge at the block's ``core_clk`` pin as time 0, the channelizer's outputs
-must change between 309.3 and 966.2 ps at SS and between 251.0 and 1,043.4
-ps at FF, and the packetizer sees ``out_data`` change between 519.3 and
-642.4 ps at SS and between 347.6 and 419.4 ps at FF. The long hold times
+must change between 291.6 and 994.8 ps at SS and between 248.4 and 1,080.9
+ps at FF, and the packetizer sees ``out_data`` change between 540.4 and
+656.8 ps at SS and between 369.7 and 429.0 ps at FF. The long hold times
 follow from the insertion above, so the chip's registers on these ports must
 be clocked about as late as the block's port registers.
 
@@ -635,10 +647,10 @@ The latency is frozen at **19 cycles**. If ``in_eob`` is on the ports in
 cycle t, ``out_valid`` is high from cycle t + 19 to t + 274 and low in
 cycles t + 18 and t + 275, unless a reset intervenes. The testbench checks
 the exact cycle of the first output word on the RTL and on the synthesized
-and final netlists of both levels (``latency`` run, and ``make targets``
-under gate simulation on T-D and P7). The two polarization instances stay
-aligned when both receive their bursts in the same cycles, since each image
-follows its own ``in_eob`` and not the reset.
+and final netlists of both levels. The ``latency`` run passed in the gate
+simulation of the tile's sign-off on P8 and of P8-S. The two polarization
+instances stay aligned when both receive their bursts in the same cycles,
+since each image follows its own ``in_eob`` and not the reset.
 
 Scan
 ----
@@ -670,14 +682,14 @@ chain may return the complement of the bits shifted in.
      - 55
      - inverted
 
-The lengths come from ``make scan-shift`` on P7 and T-D (*Own checks on the
-routed levels*, section Rebuilt top), which also flushed a pattern through
-every chain. They will change with the new layouts.
+The lengths and polarities come from ``make scan-shift`` on the final
+netlists of P8, which also flushed a pattern through every chain. They are
+the same as on the earlier layouts.
 
 In shift mode ``scan_en`` is 1, which also forces every clock gate open,
 ``in_valid`` and ``ring_en`` are 0, both resets are held high, and both
 clocks run at up to 100 MHz. The scan ports and ``ring_out`` carry the
-tester's 2 ns in and out. ``scan_en`` must settle 1,124.5 ps (SS) before
+tester's 2 ns in and out. ``scan_en`` must settle 1,511.6 ps (SS, P8) before
 the next ``core_clk`` edge at the pin, so an at-speed capture needs it low
 more than one cycle ahead. No test patterns were generated, and capture was
 not timed as a mode of its own.
@@ -685,8 +697,8 @@ not timed as a mode of its own.
 Known misses
 ------------
 
-The open items of ``tb/pending`` and of the project's own checks on the
-current layouts, and two faults of the views found by the read-back:
+The open items of ``tb/pending`` with their figures on P8, and two faults of
+the views found by the read-back:
 
 .. list-table::
    :header-rows: 1
@@ -694,42 +706,37 @@ current layouts, and two faults of the views found by the read-back:
    * - item
      - figure
      - source
-   * - setup at SS
-     - -150.3 ps on 3 endpoints, from the input stage's burst markers to the tiles
-     - sign-off, P7-S
    * - hold at FF
-     - -36.3 ps on 493 endpoints, -26.6 ps at TT, -18.8 ps at SS
-     - sign-off, P7-S
-   * - slew and capacitance
-     - 282 pins over the 320 ps slew limit at SS, 2 outputs over their capacitance
-     - sign-off, P7-S
-   * - clock pin slew at TT
-     - 78.4 ps against 60 ps at one pin
-     - sign-off, P7-S
-   * - static drop
-     - 11.55% on VDD and 8.78% on VSS against 2.5% for the top
-     - sign-off, P7-S
+     - -9.8 ps on 22 endpoints (``u_exchange.source[689]`` to ``u_exchange.middle[1689]``), -0.14 ps on one endpoint at TT, in func and shift
+     - sign-off, P8-S
+   * - slew
+     - 130 pins over the 320 ps limit at SS (worst ``_26438_/Y``, 522.4 ps), 8 at TT, 1 at FF
+     - sign-off, P8-S
+   * - port register spread at SS
+     - ``core_clk`` 51.6 ps against 50 ps, 56 of 1,134 port registers over (``u_input_stage.port_data[88]_reg`` at 380.8 ps, mean 432.4 ps)
+     - sign-off, P8-S
    * - flat timing
-     - setup -284.2 ps at SS, hold -43.5 ps at FF, spread 124.9 ps at SS against 100 ps; in shift mode no clock arrival at the 32,768 tile flip-flops behind clock gates
-     - ``make flat-timing``, P7 and T-D
-   * - tile utilization
-     - 52.8% against 58%
-     - ``make targets``, T-D
+     - ``core_clk`` spread 110.8 ps at SS over 71,255 flip-flops against 100 ps (88.6 ps at FF), hold -10.9 ps at FF (``u_exchange.destination[1531]`` to ``u_fine.xin_q[91]`` of tile 9)
+     - ``make flat-timing``, P8
    * - clock tree path in the top's Liberty model
-     - ``core_clk`` 221.3 to 306.6 ps at SS, which is the arrival at the tile clock pins without OCV and not at the registers; at FF the minimum (258.6 ps) lies above the maximum (239.3 ps)
-     - ``make readback``, P7
+     - ``core_clk`` minimum 366.1 ps and maximum 296.5 ps at SS, 266.7 and 230.1 ps at FF, so the minimum lies above the maximum at both corners
+     - ``make readback``, P8
    * - LEF symmetry
      - no ``SYMMETRY`` statement, so only R0 is legal to tools that honour it
-     - ``make readback``, P7
+     - ``make readback``, P8
 
-A chip tree that takes the model's insertion (221.3 to 306.6 ps at SS) for
-the block would clock the chip's registers on the block's ports about 125
-to 160 ps ahead of the block's own port registers (347.1 to 466.1 ps). The
-port arcs come from the real arrivals and are not affected, and the model's
-``cfg_clk`` insertion does match the ring's registers.
+Neither figure of the model is the arrival at the port registers (347.8 to
+479.6 ps at SS). A chip tree that takes the model's maximum (296.5 ps) for
+the block would clock the chip's registers on the block's ports up to
+183 ps ahead of the block's own port registers. The cause of the model's
+figures has not been traced. The port arcs come from the real arrivals and
+are not affected. The model's ``cfg_clk`` insertion (101.6 to
+116.3 ps at SS, 84.7 to 97.1 ps at FF) lies within the arrivals at the
+ring's registers.
 
-What was run for these notes: ``make handoff`` on the final databases of
-T-D and P7, ``make readback`` and ``make readback-fails`` on the views of
-P7, and ``signoff validate`` on both configurations. No chip-level
+What was run for these notes on P8: ``make handoff`` on the final databases
+of both levels, ``make readback`` on the top's hand-off views, the tile's
+recorded sign-off run, P8-S, and the project's own checks named above.
+``make readback-fails`` was not run on the views of P8. No chip-level
 placement, flat chip timing, chip LVS or drop analysis with the chip's
 package was run.
