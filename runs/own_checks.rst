@@ -248,3 +248,36 @@ folders and passed, with these three bad inputs:
 - Sequential libraries with the condition deleted. The run stopped before
   timing with ``condition found on 0 arcs of 10 ICG cells`` for the LVT and
   SLVT libraries.
+
+Run P8
+------
+
+The own checks ran on the pair of run P8: the tile's sign-off run (files
+of 2869350) and the top's first sign-off run of its layout (files of
+c39e5c1), one after another on one core (``taskset -c 14``,
+``CHECK_THREADS=1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-shift``
+     - pass: the tile's four chains of 973 flip-flops and the top's
+       sixteen core_clk chains of 4,453 or 4,454 and its cfg_clk chain of
+       55 shift exactly their length
+   * - ``make four-state``
+     - pass on the RTL and on both synthesized netlists
+   * - ``make targets``
+     - 14 of 14 pass (tile utilization 58.5%, IR drop 1.66% VDD and
+       1.70% VSS summed over both levels, register fanout at most 18,
+       latency 19 under gate simulation on all four netlists)
+   * - ``make flat-timing``, func SS
+     - setup +21.7 ps, hold +1.3 ps, insertion 517.3 ps (limit 595),
+       core_clk spread 110.8 ps over 71,255 flip-flops (limit 100, miss)
+   * - ``make flat-timing``, func FF
+     - setup +274.1 ps, hold -10.9 ps (miss), insertion 381.8 ps, spread
+       88.6 ps
+   * - ``make flat-timing``, shift
+     - every flip-flop has a clock arrival, the tile's gated ones
+       included; setup +468.1 ps at SS, the same hold and spread as func
