@@ -244,6 +244,17 @@ wires: its sign-off leaves hold -9.8 ps at FF on 22 endpoints and -0.14 ps
 at TT on 1, and 130 pins over the slew limit at SS (worst 522 ps), 8 at TT
 and 1 at FF.
 
+Verdicts
+--------
+
+The first sign-off run of run P8's layout (files of c39e5c1, ``--record``)
+ended ``SIGNOFF FAIL fbf_top: 26 passed; failed: ir; open: slack, clocks,
+electrical``, where ir failed only on its pending row, which the drop no
+longer needed. With ``tb/pending`` brought up to date, the same layout
+(files of 31855e2, ``--record``, 10 cores) ended ``SIGNOFF OPEN fbf_top
+(not signed off): 27 passed; open: slack, clocks, electrical``, with the
+same figures.
+
 Before and after
 ----------------
 

@@ -8,65 +8,57 @@ hardened tiles (`fbf_tile`) under a top (`fbf_top`) that distributes the
 samples, exchanges the sub-beams all-to-all, drains the image and holds the
 configuration ring.
 
-![fbf_top routed](runs/fbf_top_route.png)
+<img src="runs/fbf_top_route.png" width="420" alt="fbf_top routed, run P8">
 
 ## Status
 
-The tile is signed off: `signoff run signoff/fbf_tile.toml` gave
-`SIGNOFF PASS` on commit bad93c9 (recorded), and again from commit
-03b7ef8's files on the same netlist and database with the GDS streamed
-again. The top is
-**not signed off**. It was rebuilt from the frozen RTL with a new clock tree
-(a tree for each channel segment, balanced with delay buffers on placement
-and on global-route parasitics), routed to GDS with no router violation, and
-run through every sign-off check (`signoff run --record`, commit ddadfe6,
-`runs/top_signoff.rst`): `SIGNOFF FAIL` with 25 checks passed, ir and clocks failed, slack and electrical open. Its misses are setup on three paths from
-the input stage's burst markers to the tiles, hold at FF on 493 endpoints,
-282 pins over the slew limit, one clock pin over 60 ps of slew at TT, a
-static IR drop of 11.55% on VDD and 8.78% on VSS, and, in the project's own
-flat timing, the spread of clock arrivals over both levels (124.9 ps at SS
-against 100). Repair on global-route parasitics and
-the routed ECO are off for the top (`runs/top_rebuild.rst`), which is where
-these would be repaired. The figures of the top below come from that run
-and from `make flat-timing` and `make targets` on it.
+Figures below come from the runs named: the tile of run P8 (files of
+commit 2869350), the top of run P8 (layout of commit c39e5c1, sign-off on
+the files of commit 31855e2). `runs/runs.rst` lists every run and
+`runs/top_closure.rst` records this round of closure.
 
-| target | limit | fbf_tile | fbf_top | source |
+- **fbf_tile is signed off.** `signoff run signoff/fbf_tile.toml --record`
+  gave `SIGNOFF PASS` with 28 checks passed, at the 58% outline (88.56 um
+  die, 86.4 um core).
+- **fbf_top is not signed off.** `signoff run signoff/fbf_top.toml
+  --record` on run P8 gave `SIGNOFF OPEN` with 27 checks passed and
+  slack, clocks and electrical open. IR drop, congestion, setup and
+  clock slew, which failed on run P7, now pass. Left open: hold at FF
+  (-9.8 ps on 22 endpoints) and TT (-0.14 ps on 1), 130 pins over the slew
+  limit at SS, and the port register spread (51.6 ps against 50). Each is
+  in `tb/pending` with its figure and cause.
+- The own checks on run P8: `make scan-shift` and `make four-state` pass;
+  `make flat-timing` misses the core_clk spread over both levels at SS
+  (110.8 ps against 100) and hold at FF (-10.9 ps); `make targets`
+  passes all 14 items (tile utilization 58.5%, IR drop summed over
+  both levels 1.66% on VDD and 1.70% on VSS, register fanout at most 18 in
+  both routed netlists, latency 19 under gate simulation of all four
+  netlists).
+- `make signoff` has not run in one piece from a clean checkout. Its parts
+  ran one by one on the results named here.
+
+| target | limit | fbf_tile (run P8) | fbf_top (run P8) | source |
 |---|---|---|---|---|
-| core_clk at SS, setup slack | 1.0 ns, >= 0 | +21.0 ps | -150.3 ps on 3 endpoints (burst marker nets to the tiles); flat -284.2 ps | sign-off run; flat timing |
-| hold slack, FF | >= 0 | +6.4 ps | -36.3 ps on 493 endpoints; flat -43.5 ps | sign-off run; flat timing |
-| latency, sample to accumulator | 21 cycles, frozen at 19 | 19, RTL and both tile netlists | 19, RTL and both top netlists | bench `latency` run; gate simulation in each level's sign-off, read by `make targets` |
+| core_clk setup slack, SS | 1.0 ns, >= 0 | +21.7 ps | +66.3 ps; flat +21.7 ps | sign-off runs; flat timing |
+| hold slack | >= 0 | +4.9 ps (FF) | -9.8 ps at FF on 22 endpoints, -0.14 ps at TT on 1; flat -10.9 ps at FF | sign-off runs; flat timing |
+| latency, sample to accumulator | 21 cycles, frozen at 19 | 19 on RTL, synthesized and routed netlists | 19 on RTL, synthesized and routed netlists | bench `latency` run; gate simulation in each sign-off run |
 | throughput | 128 beams a cycle | 128 | 128 | bench `workload` run |
-| clock insertion, port to tile flip-flop | 595 ps | 198.1 ps from the tile pin | 531.2 ps at SS | flat timing |
-| skew | 100 ps | 31.8 ps | 124.9 ps over both levels at SS (miss) | tile sign-off run; flat timing |
-| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.14% VDD, 0.16% VSS | 11.55% VDD, 8.78% VSS (miss) | sign-off runs; sum per rail by `make targets` |
-| SLVT share | 35% | 2.1% | 2.1% | `make targets` on the final databases |
-| fanout, slew, capacitance | 24 sinks, Liberty limits | met | fanout met, 282 pins over slew at SS, 2 over capacitance | sign-off electrical |
-| tile utilization | 58%, square | 52.8%, 92.88 um square (miss) | | `make targets` |
-| top outline | near-square, channels at most 12 um | | 437.568 um square, 12 um channels | floorplan check |
-| cells | tile 56,000, top 34,000 | 26,494 | 23,254 | synthesis of the frozen RTL |
-| DRC, LVS | clean | clean | clean (DRC on 388 of 1,936 windows) | sign-off run |
+| clock insertion, port to tile flip-flop | 595 ps | 186.1 ps from the tile pin | 517.3 ps at SS | tile sign-off; flat timing |
+| skew | 100 ps | 32.9 ps | 110.8 ps over both levels at SS (miss), 88.6 ps at FF | tile sign-off; flat timing |
+| static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.16% | 1.50% VDD, 1.56% VSS; 1.66% and 1.70% summed with the tile | sign-off runs |
+| fanout, slew, capacitance | 24 sinks, Liberty limits | met | fanout and capacitance met, 130 pins over slew at SS | sign-off electrical |
+| tile utilization | 58% +/- 2%, square | 58.5%, 88.56 um square | | tile sign-off |
+| die area | tile 7,600 to 8,140 um2, top at most 182,300 um2 | 7,842.9 um2 | 176,642 um2 (420.288 um square) | sign-off goals |
+| cells | tile 56,000, top 34,000 | 26,628 | 23,254 | synthesis of the frozen RTL |
+| DRC, LVS | clean | clean | clean (DRC on 370 of 1,849 windows) | sign-off runs |
 
-Open items are listed in `tb/pending` with their figures. The run
-records in `runs/` give each figure's run and commit.
-
-The project's own checks on these results (`runs/own_checks.rst`):
-`make scan-shift` and `make four-state` pass on both levels. `make targets`
-misses 3 of 14 items: the tile's utilization and the IR drop of each rail.
-`make flat-timing` misses in every run: setup -284.2 ps at func SS, hold
--18.8 ps at SS and -43.5 ps at FF, the core_clk spread over both levels
-(124.9 ps at SS, 108.7 ps at FF), and in shift mode the 32,768 tile
-flip-flops behind clock gates, to which OpenSTA passes no clock edge while
-the gates' test enable is held at 1.
-
-RTL freeze is declared with the RTL of commit 07d4157. Synthesized from it,
-the tile has 26,494 cells and 3,631.6 um2, and the top's own logic 23,254
-cells and 3,560.7 um2. The tile
-grew 10% from its scan netlist to routing, so 58% utilization gives a
-square tile core of 86.5 um a side (today 90.72 um).
-
-`make signoff` (a clean rebuild of both levels, both sign-off runs and the
-own checks) has not been run in one piece: its parts were run one by one on
-the results named above.
+RTL freeze is declared with the RTL of commit 07d4157. Hand-off views of
+both levels are in `views/` (LEF, Liberty at SS and FF, written by
+`make handoff` from runs P8), and each level's sign-off compares them with
+the views just built; `doc/integration.rst` gives the block's integration
+notes and `runs/register_copies.rst` the register copies. No release has
+been made: `signoff run --release` needs both levels signed off, and the
+top is not.
 
 ## Layout of the repository
 
@@ -93,7 +85,10 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 
 ## Building
 
-    make tile top        # both levels through placement
+    make tile top        # both levels to GDS and timing views
+    make handoff views   # hand-off views of both levels, and the committed copies in views/
+    make readback        # views/ read back as chip integration would
+    make own-checks      # flat timing, scan shift, four-state and targets, each with its bad-input run
     make signoff         # every level from a clean checkout to GDS, sign-off and own checks
 
 `build/` holds every result and is never committed.
@@ -105,5 +100,6 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 It runs the model's self-check, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile through global
 placement with the floorplan and constraint checks, and `signoff run
---early` on the placed tile and the synthesized top. It took 13.8 minutes
-on 15 cores from a clean clone of commit 6d56dbd: 7 passed, 0 failed.
+--early` on the placed tile and the synthesized top. It took 15.0 minutes
+on 5 cores (CPUs 10 to 14, beside a sign-off run on the others) from a
+clean clone of commit 31855e2: 7 passed, 0 failed.
