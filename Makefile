@@ -158,7 +158,19 @@ $(TOP)/eco2_place.odb: $(TOP)/eco.odb $(TOP)/eco.spef $(TOP_COMMON) flow/lib/rou
 $(TOP)/eco2.odb: $(TOP)/eco2_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco2_route.log
 
-$(TOP)/final.odb: $(TOP)/eco2.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
+$(TOP)/eco2.spef: $(TOP)/eco2.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) EXTRACT_STAGE=eco2 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco2.log
+
+# The third round: repairs on the second round's routes, with its wires of changed nets estimated at M2 and more hold
+# margin at the tiles' clock pins, then a detailed route of only what they changed
+$(TOP)/eco3_place.odb: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_COMMON) flow/lib/route_eco2.tcl flow/lib/eco_procs.tcl \
+  flow/lib/port_spread.tcl $(TOP_SDC)
+	$(TOP_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2.tcl 2>&1 | tee $(TOP)/logs/9_eco3_place.log
+
+$(TOP)/eco3.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
+	$(TOP_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco3_route.log
+
+$(TOP)/final.odb: $(TOP)/eco3.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/10_final.log
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
@@ -175,7 +187,8 @@ $(TOP)/views/.written: $(TOP)/final.odb $(TOP_COMMON) flow/lib/abstract.tcl
 	touch $@
 
 .PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check \
-  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-eco2 fbf_top-final fbf_top-gds fbf_top-views
+  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-eco2 fbf_top-eco3 fbf_top-final fbf_top-gds \
+  fbf_top-views
 fbf_top-synth: $(TOP)/synth.v
 fbf_top-scan: $(TOP)/scan.odb
 fbf_top-floorplan: $(TOP)/floorplan.odb
@@ -186,6 +199,7 @@ fbf_top-grt: $(TOP)/grt.odb
 fbf_top-route: $(TOP)/route.odb
 fbf_top-eco: $(TOP)/eco.odb
 fbf_top-eco2: $(TOP)/eco2.odb
+fbf_top-eco3: $(TOP)/eco3.odb
 fbf_top-final: $(TOP)/final.odb
 fbf_top-gds: $(TOP)/final.gds
 fbf_top-views: $(TOP)/views/.written

@@ -128,4 +128,32 @@ set port_spread_cells {
   BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
 }
 set eco2_slew_margin 10
-set final_stage eco2
+set final_stage eco3
+
+# THIRD ROUTED ECO ROUND
+# The second round routed some changed nets again down the channels on M2 and M3 (run P9: a 100 um net from a BUFx3
+# to an INVx2 reached 555 ps of slew, and one path into a tile missed setup by 324 ps at SS in sign-off), where its
+# repairs had estimated them with the platform's mean wire. The third round estimates the wires of the nets it changes
+# at M2's resistance and capacitance, the worst layer that they can take.
+# Flat timing over both levels read hold at FF 2.7 ps short on paths into tile 9 (run P9) where sign-off, through the
+# tile's Liberty view, read +5.0 ps: the view folds the tile's clock and data paths from its pins into its constraints
+# without the sign-off's timing derate of 5%, which flat timing applies to them (about 155 ps of clock and 45 ps of
+# hold buffers at FF, so about 10 ps). The third round repairs hold at the tiles' clock pins with that much more
+# uncertainty than the constraints give (8 ps), only in its own session.
+set eco3_tile_hold_extra 10.0
+set eco3_hold_uncertainty 8.0
+proc eco3_settings {summary} {
+  global eco3_tile_hold_extra eco3_hold_uncertainty
+  set_wire_rc -signal -layer M2
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "fbf_tile"} continue
+    set pin [sta::find_pin "[$inst getName]/core_clk"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco3: no core_clk pin on [$inst getName]"
+    }
+    lappend pins $pin
+  }
+  set_clock_uncertainty -hold [expr {$eco3_hold_uncertainty + $eco3_tile_hold_extra}] $pins
+  puts $summary "eco3: signal wires estimated at M2; hold uncertainty [expr {$eco3_hold_uncertainty + $eco3_tile_hold_extra}] ps at [llength $pins] tile clock pins"
+}

@@ -2,15 +2,20 @@ source flow/lib/openroad.tcl
 source flow/lib/eco_procs.tcl
 source flow/lib/port_spread.tcl
 
-# SECOND ROUTED ECO ROUND: REPAIRS
+# LATER ROUTED ECO ROUNDS: REPAIRS
 # The first round repairs on the parasitics of the first detailed route and then, on the top, routes every net again,
 # which moves wires and clock arrivals past its margins (run P8: hold -9.8 ps at FF, 130 slew misses at SS, port
-# register spread 51.6 ps at SS in sign-off). This round reads the parasitics of the first round's routes, extracted in
-# a session of their own, at the three corners that sign-off times, repairs what is left, and leaves without wires only the nets that it
-# changes and those on cells beside its new cells, so that every other wire and clock arrival stays as extracted. The
-# detailed route follows in route_eco2_route.tcl.
+# register spread 51.6 ps at SS in sign-off). A later round reads the parasitics of the round before it, extracted in
+# a session of their own, at the three corners that sign-off times, repairs what is left, and leaves without wires only
+# the nets that it changes and those on cells beside its new cells, so that every other wire and clock arrival stays as
+# extracted. The detailed route follows in route_eco2_route.tcl. ECO_ROUND names the round: 2 (the default) reads the
+# first round's routes and balances the port registers; 3 reads the second round's routes and adds the settings of
+# eco3_settings in the level's setup.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
+set previous [expr {$round == 2 ? "eco" : "eco[expr {$round - 1}]"}]
+set tag eco$round
 set corners {SS TT FF}
-load_stage eco $corners
+load_stage $previous $corners
 set ::clock_tree_built 1
 read_flow_constraints
 set_platform_rc
@@ -18,10 +23,10 @@ source flow/$::env(LEVEL)/clock.tcl
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 set block [ord::get_db_block]
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/eco.spef
+  read_spef -corner $corner $out_dir/$previous.spef
 }
 
-set summary [open $report_dir/route_eco2.txt w]
+set summary [open $report_dir/route_$tag.txt w]
 set signatures [net_signatures]
 set masters [cell_masters]
 set locked [lock_placed_cells]
@@ -32,14 +37,19 @@ report_port_spread $port_spread_clock $port_pins $summary before
 flush $summary
 foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
-    > $report_dir/route_eco2_hold_before_$corner.txt
+    > $report_dir/route_${tag}_hold_before_$corner.txt
   report_check_types -max_slew -max_capacitance -violators -corner $corner \
-    > $report_dir/route_eco2_electrical_before_$corner.txt
+    > $report_dir/route_${tag}_electrical_before_$corner.txt
 }
 
 # PORT REGISTER SPREAD
-balance_port_registers $port_spread_clock $port_spread_goal $port_spread_cells $port_spread_slew_goal $summary
-report_port_spread $port_spread_clock $port_pins $summary "after balance"
+# The second round balances the port registers; a later one only reports their spread.
+if {$round == 2} {
+  balance_port_registers $port_spread_clock $port_spread_goal $port_spread_cells $port_spread_slew_goal $summary
+  report_port_spread $port_spread_clock $port_pins $summary "after balance"
+} else {
+  eco3_settings $summary
+}
 
 # SLEW, CAPACITANCE AND HOLD
 # Slew keeps a margin, since a buffer's new wires are not in the extracted parasitics. Hold is repaired at every
@@ -51,21 +61,21 @@ repair_timing -setup -repair_tns 100
 report_port_spread $port_spread_clock $port_pins $summary "after repair"
 foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
-    > $report_dir/route_eco2_hold_after_$corner.txt
+    > $report_dir/route_${tag}_hold_after_$corner.txt
   report_check_types -max_slew -max_capacitance -violators -corner $corner \
-    > $report_dir/route_eco2_electrical_after_$corner.txt
+    > $report_dir/route_${tag}_electrical_after_$corner.txt
 }
 
 # New and resized cells keep a site free on each side of them: a new buffer that abutted an unchanged flip-flop left
 # its scan-enable pin without an access point in run P9 (DRT-1231).
 legalize_changed_cells $locked 1
 set changed [destroy_changed_wires $signatures]
-puts "route eco2: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco2.rpt
+puts "route $tag: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt
 set neighbours [destroy_neighbour_wires $masters]
-puts "route eco2: $neighbours nets on cells beside new or resized ones routed again"
+puts "route $tag: $neighbours nets on cells beside new or resized ones routed again"
 puts $summary "nets to route again: $changed changed, $neighbours on cells beside new or resized ones"
 close $summary
 check_placement -verbose
 check_vt_share
-save_stage eco2_place
+save_stage ${tag}_place
