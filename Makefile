@@ -170,7 +170,18 @@ $(TOP)/eco3_place.odb: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_COMMON) flow/lib/r
 $(TOP)/eco3.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco3_route.log
 
-$(TOP)/final.odb: $(TOP)/eco3.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
+$(TOP)/eco3.spef: $(TOP)/eco3.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) EXTRACT_STAGE=eco3 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco3.log
+
+# The fourth round: the third round's settings on its routes, and the nets left over the slew limit split
+$(TOP)/eco4_place.odb: $(TOP)/eco3.odb $(TOP)/eco3.spef $(TOP_COMMON) flow/lib/route_eco2.tcl flow/lib/eco_procs.tcl \
+  flow/lib/port_spread.tcl $(TOP_SDC)
+	$(TOP_ENV) ECO_ROUND=4 $(OPENROAD) flow/lib/route_eco2.tcl 2>&1 | tee $(TOP)/logs/9_eco4_place.log
+
+$(TOP)/eco4.odb: $(TOP)/eco4_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
+	$(TOP_ENV) ECO_ROUND=4 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco4_route.log
+
+$(TOP)/final.odb: $(TOP)/eco4.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/10_final.log
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
@@ -187,7 +198,7 @@ $(TOP)/views/.written: $(TOP)/final.odb $(TOP_COMMON) flow/lib/abstract.tcl
 	touch $@
 
 .PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check \
-  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-eco2 fbf_top-eco3 fbf_top-final fbf_top-gds \
+  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-eco2 fbf_top-eco3 fbf_top-eco4 fbf_top-final fbf_top-gds \
   fbf_top-views
 fbf_top-synth: $(TOP)/synth.v
 fbf_top-scan: $(TOP)/scan.odb
@@ -200,6 +211,7 @@ fbf_top-route: $(TOP)/route.odb
 fbf_top-eco: $(TOP)/eco.odb
 fbf_top-eco2: $(TOP)/eco2.odb
 fbf_top-eco3: $(TOP)/eco3.odb
+fbf_top-eco4: $(TOP)/eco4.odb
 fbf_top-final: $(TOP)/final.odb
 fbf_top-gds: $(TOP)/final.gds
 fbf_top-views: $(TOP)/views/.written

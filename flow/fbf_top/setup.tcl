@@ -128,7 +128,7 @@ set port_spread_cells {
   BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
 }
 set eco2_slew_margin 10
-set final_stage eco3
+set final_stage eco4
 
 # THIRD ROUTED ECO ROUND
 # The second round routed some changed nets again down the channels on M2 and M3 (run P9: a 100 um net from a BUFx3
@@ -157,3 +157,13 @@ proc eco3_settings {summary} {
   set_clock_uncertainty -hold [expr {$eco3_hold_uncertainty + $eco3_tile_hold_extra}] $pins
   puts $summary "eco3: signal wires estimated at M2; hold uncertainty [expr {$eco3_hold_uncertainty + $eco3_tile_hold_extra}] ps at [llength $pins] tile clock pins"
 }
+
+# FOURTH ROUTED ECO ROUND
+# The third round's repair_design put one buffer halfway along nets of 170 um and more; 12 of the halves, 85 to
+# 165 um down the vertical channels, reached 0.37 to 0.96 ns of slew at SS in sign-off (run P11). The fourth round
+# splits each net that stays over the slew limit after its repair_design, with its driver more than 50 um from its
+# loads, into segments of at most 40 um, a quarter of the slew of the 85 um halves if the wire's delay goes with its
+# length squared.
+set eco4_split_distance 50.0
+set eco4_split_segment 40.0
+set eco4_split_cell BUFx4f_ASAP7_75t_L

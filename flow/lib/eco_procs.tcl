@@ -229,3 +229,77 @@ proc route_leftover_violations {drc_report route_passes report_dir tag} {
     error "route eco: $left routing violations left, see $drc_report"
   }
 }
+
+# A net whose extracted slew stays over the limit after repair_design, with its driver far from its loads, gets a
+# chain of buffers on the straight line between them, one every segment_um or less. repair_design judges the length
+# of such a net by the estimated wire, by which 85 um passes, and left 12 nets of the third round's own repair
+# buffers at 0.37 to 0.96 ns of slew in run P11, each 85 to 165 um from its loads down a vertical channel. Pins are
+# read from the slew report of the corner given. Returns the number of buffers inserted.
+proc split_slow_long_nets {corner min_distance_um segment_um buffer_cell tag summary} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner -digits 3
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "split_slow_long_nets: no cell for pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "split_slow_long_nets: no net on pin $pin_name"
+    }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+  }
+  set inserted 0
+  dict for {name net} $nets {
+    set driver ""
+    set sx 0; set sy 0; set loads 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      if {[$iterm isOutputSignal]} {
+        set driver [list $x $y]
+      } else {
+        set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr loads
+      }
+    }
+    if {$driver eq "" || !$loads} {
+      puts $summary "$tag: $name over the slew limit, without a cell driver or loads, left as it is"
+      continue
+    }
+    lassign $driver dx dy
+    set lx [expr {$sx / $loads}]; set ly [expr {$sy / $loads}]
+    set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
+    if {$distance < $min_distance_um} {
+      puts $summary [format "%s: %s over the slew limit, %.1f um from driver to loads, left to the repairs" $tag $name $distance]
+      continue
+    }
+    set count [expr {int(ceil($distance / $segment_um)) - 1}]
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "split_slow_long_nets: timing has no net $name"
+    }
+    # From the loads back to the driver: each buffer takes every load of the net that it is put on.
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set x [expr {($dx + ($lx - $dx) * $k / ($count + 1.0)) / $dbu}]
+      set y [expr {($dy + ($ly - $dy) * $k / ($count + 1.0)) / $dbu}]
+      insert_buffer -buffer_cell $buffer_cell -net $sta_net -location [list $x $y] \
+        -buffer_name ${tag}_split_${inserted} -net_name ${tag}_split_net_${inserted}
+      incr inserted
+    }
+    puts $summary [format "%s: %s over the slew limit, %.1f um from driver to loads, split by %d buffers" \
+      $tag $name $distance $count]
+  }
+  return $inserted
+}
