@@ -159,15 +159,11 @@ proc eco3_settings {summary} {
 }
 
 # FOURTH ROUTED ECO ROUND
-# The third round's repair_design put one buffer halfway along nets of 170 um and more; 12 of the halves, 77 to
-# 111 um down the vertical channels, reached 0.37 to 0.96 ns of slew at SS in sign-off (run P11). The fourth round
-# splits each net that a cell drives from more than 50 um away from its loads, with a pin over 260 ps of slew after
-# its repair_design, into segments of at most 40 um: a quarter of the slew of an 85 um half if the wire's delay goes
-# with its length squared. A net that the round routes again beside its new cells can come out slower: in run P12,
-# whose split took only the nets over the limit of 320 ps, _26884_/Y (an INVx1 driving 107 um to a tile pin) went
-# from 276 ps to 334 ps, 21% more, once its nets were routed again beside new buffers. 260 ps is the limit over 1.21,
-# so a long net left whole stays within the limit after such a change.
+# The third round's repair_design put one buffer halfway along nets of 170 um and more; 12 of the halves, 85 to
+# 165 um down the vertical channels, reached 0.37 to 0.96 ns of slew at SS in sign-off (run P11). The fourth round
+# splits each net that stays over the slew limit after its repair_design, with its driver more than 50 um from its
+# loads, into segments of at most 40 um, a quarter of the slew of the 85 um halves if the wire's delay goes with its
+# length squared.
 set eco4_split_distance 50.0
-set eco4_split_slew 260.0
 set eco4_split_segment 40.0
 set eco4_split_cell BUFx4f_ASAP7_75t_L

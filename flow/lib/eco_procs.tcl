@@ -230,18 +230,38 @@ proc route_leftover_violations {drc_report route_passes report_dir tag} {
   }
 }
 
-# A net with its driver far from its loads and its slew near the limit after repair_design gets a chain of buffers on
-# the straight line between them, one every segment_um or less. repair_design judges the length of such a net by the
-# estimated wire, by which 85 um passes, and left 12 nets of the third round's own repair buffers at 0.37 to 0.96 ns
-# of slew in run P11, each 77 to 111 um from its loads down a vertical channel. A net counts when a cell drives it,
-# its driver lies more than min_distance_um from its loads' centre, and the slew at one of its pins exceeds
-# slew_ps (the worst over the corners loaded; the nets that a round leaves unchanged keep their extracted
-# parasitics). Returns the number of buffers inserted.
-proc split_slow_long_nets {min_distance_um slew_ps segment_um buffer_cell tag summary} {
+# A net whose extracted slew stays over the limit after repair_design, with its driver far from its loads, gets a
+# chain of buffers on the straight line between them, one every segment_um or less. repair_design judges the length
+# of such a net by the estimated wire, by which 85 um passes, and left 12 nets of the third round's own repair
+# buffers at 0.37 to 0.96 ns of slew in run P11, each 85 to 165 um from its loads down a vertical channel. Pins are
+# read from the slew report of the corner given. Returns the number of buffers inserted.
+proc split_slow_long_nets {corner min_distance_um segment_um buffer_cell tag summary} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set candidates {}
-  foreach net [signal_nets] {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner -digits 3
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "split_slow_long_nets: no cell for pin $pin_name"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "split_slow_long_nets: no net on pin $pin_name"
+    }
+    set net [$iterm getNet]
+    dict set nets [$net getName] $net
+  }
+  set inserted 0
+  dict for {name net} $nets {
     set driver ""
     set sx 0; set sy 0; set loads 0
     foreach iterm [$net getITerms] {
@@ -249,42 +269,25 @@ proc split_slow_long_nets {min_distance_um slew_ps segment_um buffer_cell tag su
       set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
       if {[$iterm isOutputSignal]} {
-        set driver [list $x $y [$iterm getInst]]
+        set driver [list $x $y]
       } else {
         set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr loads
       }
     }
-    if {$driver eq "" || !$loads} continue
-    lassign $driver dx dy driver_inst
-    if {[[$driver_inst getMaster] isBlock]} continue
+    if {$driver eq "" || !$loads} {
+      puts $summary "$tag: $name over the slew limit, without a cell driver or loads, left as it is"
+      continue
+    }
+    lassign $driver dx dy
     set lx [expr {$sx / $loads}]; set ly [expr {$sy / $loads}]
     set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / $dbu}]
-    if {$distance <= $min_distance_um} continue
-    set worst 0.0
-    set worst_pin ""
-    foreach iterm [$net getITerms] {
-      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      set pin [sta::find_pin $name]
-      if {$pin eq "" || $pin eq "NULL"} {
-        error "split_slow_long_nets: timing has no pin $name"
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} {
-        set worst $slew
-        set worst_pin $name
-      }
+    if {$distance < $min_distance_um} {
+      puts $summary [format "%s: %s over the slew limit, %.1f um from driver to loads, left to the repairs" $tag $name $distance]
+      continue
     }
-    if {$worst > $slew_ps} {
-      lappend candidates [list $net $distance $worst $worst_pin $dx $dy $lx $ly]
-    }
-  }
-  set inserted 0
-  foreach candidate $candidates {
-    lassign $candidate net distance worst worst_pin dx dy lx ly
-    set name [$net getName]
     set count [expr {int(ceil($distance / $segment_um)) - 1}]
     set sta_net [sta::find_net $name]
-    if {$sta_net eq "" || $sta_net eq "NULL"} {
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
       error "split_slow_long_nets: timing has no net $name"
     }
     # From the loads back to the driver: each buffer takes every load of the net that it is put on.
@@ -295,8 +298,8 @@ proc split_slow_long_nets {min_distance_um slew_ps segment_um buffer_cell tag su
         -buffer_name ${tag}_split_${inserted} -net_name ${tag}_split_net_${inserted}
       incr inserted
     }
-    puts $summary [format "%s: %s, %.1f um from driver to loads, %.0f ps at %s, split by %d buffers" \
-      $tag $name $distance $worst $worst_pin $count]
+    puts $summary [format "%s: %s over the slew limit, %.1f um from driver to loads, split by %d buffers" \
+      $tag $name $distance $count]
   }
   return $inserted
 }

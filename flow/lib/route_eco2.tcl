@@ -10,8 +10,8 @@ source flow/lib/port_spread.tcl
 # the nets that it changes and those on cells beside its new cells, so that every other wire and clock arrival stays as
 # extracted. The detailed route follows in route_eco2_route.tcl. ECO_ROUND names the round: 2 (the default) reads the
 # first round's routes and balances the port registers; 3 reads the second round's routes and adds the settings of
-# eco3_settings in the level's setup; 4 reads the third round's routes, keeps those settings and splits the long
-# nets that repair_design leaves near the slew limit.
+# eco3_settings in the level's setup; 4 reads the third round's routes, keeps those settings and splits the nets that
+# repair_design leaves over the slew limit.
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 2}]
 set previous [expr {$round == 2 ? "eco" : "eco[expr {$round - 1}]"}]
 set tag eco$round
@@ -57,11 +57,10 @@ if {$round == 2} {
 # corner with the margin of the earlier stages.
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco2_slew_margin
-# From the fourth round on, long nets that repair_design leaves near the slew limit are split along their length.
+# From the fourth round on, nets that repair_design leaves over the slew limit are split along their length.
 if {$round >= 4} {
-  set split [split_slow_long_nets $eco4_split_distance $eco4_split_slew $eco4_split_segment $eco4_split_cell $tag \
-    $summary]
-  puts $summary "$tag: $split buffers split long nets that repair_design left near the slew limit"
+  set split [split_slow_long_nets SS $eco4_split_distance $eco4_split_segment $eco4_split_cell $tag $summary]
+  puts $summary "$tag: $split buffers split nets that repair_design left over the slew limit"
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 repair_timing -setup -repair_tns 100
