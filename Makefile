@@ -220,7 +220,7 @@ fbf_top-check: $(TOP)/place.odb
 top: fbf_top-check fbf_top-gds fbf_top-views
 
 # PICTURES
-# Placed and routed layouts of both levels for the run records, each under 300 KB
+# Placed and routed layouts of both levels for the run records, about 1,000 px square
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/picture.tcl
 
 .PHONY: pictures

@@ -325,3 +325,49 @@ path, so this is the margin that flat timing finds inside a block and the
 view does not carry. The spread over both levels meets its limit at both
 corners, by 0.2 ps at SS, since the second ECO round moved the earliest
 port registers about 14 ps later.
+
+Run P12
+-------
+
+The own checks ran on run P12, the top after its third and fourth routed
+ECO rounds (``make flat-timing`` on the parasitics of the top's sign-off run
+P12-S on the files of c55b0c7 and of the tile's recorded run of P8, 2
+threads a run on CPUs 12 to 14; ``make scan-shift`` on P12's final
+netlists)::
+
+    FLAT TIMING PASS setup func SS: worst slack 21.7 ps (at least 0)
+    FLAT TIMING FAIL spread core_clk SS: 102.3 ps over 71255 flip-flops of both levels (at most 100), from u_exchange.destination[651]_reg/CLK at 412.2 ps to g_tile[9].u_tile/u_coarse.sample_q[53]_reg/CLK at 514.5 ps
+    FLAT TIMING PASS hold func FF: worst slack 1.5 ps (at least 0)
+    FLAT TIMING PASS spread core_clk FF: 87.8 ps over 71255 flip-flops of both levels (at most 100), from u_exchange.destination[445]_reg/CLK at 290.8 ps to g_tile[9].u_tile/u_coarse.sample_q[53]_reg/CLK at 378.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make flat-timing``
+     - result
+   * - func SS
+     - setup +21.7 ps (inside the tiles, ``u_power.level_re`` to
+       ``power[63]``), hold +21.3 ps, insertion 514.5 ps, spread 102.3 ps
+       (miss)
+   * - func FF
+     - setup +279.2 ps, hold +1.5 ps (tile 2's ``u_rotator.xout_data[28]``
+       to ``u_exchange.source[348]``), insertion 378.6 ps, spread 87.8 ps
+   * - shift
+     - setup +473.4 ps at SS and +625.6 ps at FF, hold +21.3 ps at SS and
+       +1.5 ps at FF, spread 102.3 ps at SS (miss)
+   * - ``make scan-shift``
+     - pass: every chain of both levels shifts exactly its length on P12's
+       final netlists
+   * - ``make four-state``
+     - pass on the RTL and the synthesized netlists (run on the build of
+       run P13, whose RTL and synthesis are those of P12)
+   * - ``make targets``
+     - 14 of 14 pass (IR drop 1.66% VDD and 1.70% VSS summed over both
+       levels, register fanout at most 18, latency 19 under gate
+       simulation on all four netlists, tile utilization 58.5%)
+
+The setup path that missed by 391.9 ps on run P9 and hold into tile 9 both
+pass. The spread over both levels misses at SS by 2.3 ps: the earliest
+port register is where it was on run P9, and tile 9's latest flip-flop came
+2.6 ps later. The rounds do not route clock nets again, and the cause of
+that change was not traced.

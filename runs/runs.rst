@@ -259,6 +259,66 @@ and DRC are given only where the stage produces them.
      - 529 (router)
      -
      - `top closure <top_closure.rst>`_
+   * - P11
+     - fbf_top
+     - GDS, third routed ECO round on P9 (wires of changed nets estimated at M2, 10 ps more hold margin at the tiles' clock pins; 477 changed nets and 2,369 beside them routed again)
+     -
+     -
+     - +10.0 (estimate, every corner)
+     -
+     - 0 (router)
+     -
+     - `top closure <top_closure.rst>`_
+   * - P11-S
+     - fbf_top
+     - whole sign-off run (recorded); FAIL only on a pending row that no longer failed, 14 pins over slew at SS
+     - +73.4
+     -
+     - +8.9 (FF)
+     -
+     - pass
+     - 6,090.9
+     - `top closure <top_closure.rst>`_
+   * - P12
+     - fbf_top
+     - GDS, fourth routed ECO round on P11 (12 nets over slew split by 22 buffers; 75 changed nets and 712 beside them routed again; not kept)
+     -
+     -
+     - +10.0 (estimate, every corner)
+     -
+     - 0 (router)
+     -
+     - `top closure <top_closure.rst>`_
+   * - P12-S
+     - fbf_top
+     - whole sign-off run (recorded): OPEN, 29 passed, 1 pin over slew at SS
+     - +75.6
+     -
+     - +8.1 (FF)
+     -
+     - pass
+     - 6,095.1
+     - `top closure <top_closure.rst>`_
+   * - P13
+     - fbf_top
+     - GDS, fourth routed ECO round on P11 (219 long nets over 260 ps split by 487 buffers in reversed chains; 745 changed nets and 5,107 beside them routed again; not kept)
+     -
+     -
+     - +10.0 (estimate, every corner)
+     -
+     - 0 (router)
+     -
+     - `top closure <top_closure.rst>`_
+   * - P13-S
+     - fbf_top
+     - sign-off run stopped after the timing checks: setup -611.6 ps on 51 endpoints, 219 pins over slew
+     - -611.6
+     - -8,812
+     - pass
+     -
+     -
+     -
+     - `top closure <top_closure.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

@@ -329,6 +329,130 @@ rerouting the 298 nets involved. Of the 529, 239 are V6 cut spacing and
 and what they meet was not established. The flow keeps run P9's round,
 whose layout is complete, and the second round's global route stays open.
 
+Third routed ECO round
+----------------------
+
+The cause given above for run P9's misses was wrong in one part. A whole
+global route on run P8's ECO database (every net keeps its wires) routed no
+net, and its resource table showed the wires that stay taken off the
+capacity: M2 1,519,438 tracks against 1,915,061 in the global-route stage,
+M6 1,950,899 against 2,465,956, M7 3,784,245 against 4,295,664. The global
+router does count the wires that stay, as blockages, so the channels' M2 and
+M3 were not seen empty; it chose them for the rerouted net with that count.
+
+What makes these nets slow is the estimate that repairs them. The rounds'
+repairs see a changed net without extracted parasitics, and
+``repair_design`` judges the length of a net by the platform's mean wire
+(0.032 kohm and 0.173 fF per um), while the nets that a round routes again
+run down the vertical channels on M2 and M3 and around congestion there.
+
+A third round (``ECO_ROUND=3``, make targets ``eco2.spef``,
+``eco3_place.odb`` and ``eco3.odb``; run P11 on run P9's second-round
+database) reads the second round's extracted routes at SS, TT and FF and
+repairs them like the second, with two changes:
+
+- the wires of the nets it changes are estimated at M2's resistance and
+  capacitance (``set_wire_rc -signal -layer M2``), the worst layer that
+  they can take;
+- hold is repaired with 18 ps of uncertainty at the sixteen tiles' clock
+  pins, against the constraints' 8 ps, in that session only. Flat timing on
+  run P9 read hold at FF 2.7 ps short into tile 9 where the top's sign-off,
+  through the tile's Liberty view, read +5.0 ps. The view folds the tile's
+  clock and data paths from its pins into its constraints without the
+  sign-off's 5% timing derate, which flat timing applies to them (about
+  155 ps of clock and 45 ps of hold buffers at FF inside the tile, so about
+  10 ps).
+
+On run P9's extraction the round found 89 slew violations (10% margin) and
+inserted 63 buffers and resized 12 cells, then 173 hold buffers for 140
+endpoints (worst +10.0 ps on the estimate), and no setup violation.
+477 nets changed and 2,369 beside them lost their wires. Detailed routing
+(10 threads) went from 8,519 violations to 0 in eight passes, in 25 min,
+with no DRT-1231. The repair stage gave the same database (same checksum)
+from the ``make`` extraction of ``eco2.odb`` and from run P9's own
+extraction of its final database.
+
+Sign-off of run P11 (``P11-S``: files of commit cb8bc5d, except that it
+read the pending rows of e8e8ad3, ``--record``, 10 cores, 65 min beside
+other runs) ended ``SIGNOFF FAIL fbf_top (not signed off): 28 passed;
+failed: slack; open: electrical``. Slack failed only on the pending row
+``fbf_top:slack``, under which nothing failed any more::
+
+    setup/func/SS pass 0.073449 ns (at least 0), in_eob to u_input_stage.g_row_copy[3].eob_reg/D
+    hold/func/FF pass 0.008873 ns (at least 0), u_exchange.middle[2075]_reg/QN to u_exchange.destination[2075]_reg/D
+    slew/func/SS fail 14 pins over; worst _18929_/B 0.9627 ns (at most 0.32), _15256_/B 0.9623 ns (at most 0.32)
+
+Hold is +17.2 ps at TT and +30.1 ps at SS, the port registers lie within
+36.8 ps of core_clk's mean at SS, clock slew is 33.6 ps, IR drop 1.50% on
+VDD and 1.56% on VSS, and DRC and LVS pass. The 14 pins (12 at TT, 10 at
+FF) are on 12 nets, each driven by one of the round's own ``repair_design``
+buffers (``wire25921`` to ``wire25974``) that it put halfway along a net of
+170 um or more: each half runs 77 to 111 um from its driver to its loads
+down a vertical channel (x = 105 to 114 um or 205 to 215 um). The worst,
+``net25961``, goes 85 um from ``wire25974`` (BUFx3) at y = 167 um to two
+gates at y = 251 um; its guides hold 113 um of M2, 147 um of M3 and
+188 um of M7, and its extracted net has 10.4 kohm and 72.7 fF. By the
+estimate at M2 such a half passes, so ``repair_design`` inserts no more;
+the round's own report after its repairs gave the same 14 pins within
+5 ps, since these nets' parasitics there were still the extracted ones.
+
+Fourth routed ECO round
+-----------------------
+
+A fourth round (``ECO_ROUND=4``, make targets ``eco3.spef``,
+``eco4_place.odb`` and ``eco4.odb``) reads the third round's extracted
+routes, keeps its settings and, after ``repair_design``, splits long nets
+into segments of at most 40 um by a chain of BUFx4f (LVT) on the straight
+line between driver and loads (``split_slow_long_nets`` in
+``flow/lib/eco_procs.tcl``). If a wire's delay goes with its length
+squared, a 40 um segment has a quarter of the slew of an 85 um half.
+
+Run P12 (on run P11's database) split the nets left over the slew limit in
+the report at SS with the driver more than 50 um from the loads: the 12 nets
+above, 77 to 111 um each, with 22 buffers. ``repair_design`` had found 31
+violations with its margin and inserted 4 buffers; hold took 17 buffers for
+16 endpoints, and setup had no violation. 75 nets changed and 712 beside
+them lost their wires; detailed routing (10 threads, beside a sign-off
+run) went from 3,547 violations to 0 in eight passes. Its sign-off
+(``P12-S``, files of commit c55b0c7, ``--record``, 12 cores) passed slack
+at every corner and mode and left one pin over the slew limit::
+
+    fail slew/func/SS: 1 pins over; worst _26884_/Y 0.334 ns (at most 0.32)
+
+``_26884_`` is an INVx1 at (209.8, 169.8) um driving ``sample_data[469]``
+107 um on M6 to a pin of tile 7, beside ``_26856_``, whose net
+(``sample_data[473]``) the round split. On run P11's extraction its output
+had 276 ps; routed again beside the new buffers, 334 ps, 21% more. A net
+that the round routes again can so come out slower than its extraction,
+and a split that takes only the nets over the limit leaves the others
+exposed.
+
+Run P13 (the same round on run P11's database, the split rule changed)
+split every net that a cell drives from more than 50 um away from its
+loads and that has a pin over 260 ps after ``repair_design`` (the slew at
+each of the net's pins, worst over the three corners): 260 ps is the limit
+over 1.21, so that a long net left whole would stay within the limit after
+such a change. The rule took 219 nets with 487 buffers; 745 nets changed
+and 5,107 beside them lost their wires, and detailed routing (12 threads)
+went from 29,282 violations to 0 in nine passes, in 24 min. Its sign-off
+(``P13-S``, files of commit caf9453, stopped after the timing checks)
+failed::
+
+    fail setup/func/SS: -0.61162 ns (at least 0), u_input_stage.port_data[379]_reg/QN to g_tile[11].u_tile/sample_data[27]; 51 of 22188 endpoints miss, by 8.812 ns in all
+    fail slew/func/SS: 219 pins over; worst eco4_split_37527311/A 1.164 ns (at most 0.32), eco4_split_24327179/A 1.026 ns (at most 0.32)
+    fail capacitance/func/SS: 8 pins over; worst _26343_/Y 58.06 fF (at most 46.08), _26403_/Y 52.79 fF (at most 46.08)
+
+The chains ran back and forth. ``insert_buffer -net`` puts the new buffer
+after the net's driver and leaves the loads on the net, so the split, which
+inserted from the loads back to the driver, reversed each chain: on the
+worst path ``place9662`` at x = 111.5 um drives a split buffer at 205.4 um,
+which drives one at 113.6 um, which drives ``_26726_`` at 210.1 um, so a
+net of 102 um became segments of 94, 92 and 97 um. Run P12's two-buffer
+chains were reversed the same way, with segments of two thirds of the net
+instead of one third. The flow keeps run P12. Inserting from the driver to
+the loads is the fix; a run of it (P14) had not reached sign-off when this
+record was written.
+
 Verdicts
 --------
 
@@ -349,6 +473,17 @@ against 426.8 ps), and IR drop (1.50% VDD, 1.56% VSS), clock slew
 same layout was stopped during DRC, after its slack and electrical lines
 had given the same misses.
 
+Run P11's sign-off (files of cb8bc5d, ``--record``) ended ``SIGNOFF FAIL
+fbf_top (not signed off): 28 passed; failed: slack; open: electrical``,
+where slack failed only on a pending row that no longer failed. Run P12's
+whole sign-off run (files of c55b0c7, ``--record``, 12 cores, 38 min) ended
+``SIGNOFF OPEN fbf_top (not signed off): 29 passed; open: electrical``.
+Setup is met at every corner (+75.6 ps at SS, on ``in_eob`` to a row's
+``eob_reg``), hold too (+8.1 ps at FF, +18.3 ps at TT, +31.3 ps at SS), the
+port registers lie within 38.5 ps of core_clk's mean at SS, and clock slew
+(33.6 ps), IR drop (1.50% VDD, 1.56% VSS), DRC and LVS pass. The one pin
+over the slew limit (``_26884_/Y``, 334 ps at SS) is in ``tb/pending``.
+
 Before and after
 ----------------
 
@@ -359,53 +494,65 @@ Before and after
      - run P7 (sign-off of ddadfe6's files)
      - run P8 (sign-off of c39e5c1's files)
      - run P9 (sign-off of 4d4c945's files)
+     - run P12 (sign-off of c55b0c7's files)
    * - static IR drop
      - 11.55% VDD, 8.78% VSS (fail)
+     - 1.50% VDD, 1.56% VSS (pass)
      - 1.50% VDD, 1.56% VSS (pass)
      - 1.50% VDD, 1.56% VSS (pass)
    * - global-route overflow
      - 416 gcells
      - 0
      - 0 (first route; the round's own route is incremental)
+     - 0 (the same; the third and fourth rounds' routes are incremental)
    * - setup at SS
      - -150.3 ps on 3 endpoints
      - +66.3 ps (pass)
      - -324.3 ps on 1 endpoint (open)
+     - +75.6 ps (pass)
    * - hold at FF
      - -36.3 ps on 493 endpoints
      - -9.8 ps on 22 endpoints (open)
      - +5.0 ps (pass; +17.5 ps at TT)
+     - +8.1 ps (pass; +18.3 ps at TT)
    * - slew at SS
      - 282 pins over
      - 130 pins over (open)
      - 74 pins over, worst 1.054 ns (open)
+     - 1 pin over, 0.334 ns (open)
    * - clock pin slew
      - 78.4 ps at TT (fail)
      - 31.8 ps (pass)
      - 34.6 ps (pass)
+     - 33.6 ps (pass)
    * - port register spread, SS
      - pass
      - 51.6 ps against 50 (open)
      - 37.3 ps (pass)
+     - 38.5 ps (pass)
    * - core_clk spread over both levels (flat timing)
      - 124.9 ps SS, 108.7 ps FF
      - 110.8 ps SS (miss), 88.6 ps FF
      - 99.8 ps SS, 85.4 ps FF (pass)
+     - 102.3 ps SS (miss), 87.8 ps FF
    * - die
      - 437.568 um square
      - 420.288 um square (176,642 um2, goal at most 182,300)
+     - the same
      - the same
    * - DRC, LVS
      - pass (388 windows)
      - pass (370 windows)
      - pass (370 windows)
+     - pass
 
 Run P8's three open classes came from one step: the ECO repaired hold and
 slew on the routed top's parasitics and then routed every net again. The
-second round closed two of them and left slew with a new cause, the global
-route of the nets that it leaves without wires, which also costs one setup
-path. What has not been tried: a global route for those nets that counts
-the wires that stay (the capacity they hold, or guides read back for the
-routed nets), a third round on run P9's extraction that buffers the few
-long nets in place, and the clock balance on extracted parasitics before
-the first round's repairs.
+second round closed hold and the port register spread. The third and
+fourth rounds closed setup and all but one slew pin, and the margin at the
+tiles' clock pins closed the hold miss that flat timing found inside tile
+9. What stays open is one pin over slew at SS, a net that the fourth round
+routed again beside its new buffers, and the core_clk spread over both
+levels in flat timing at SS, 2.3 ps over. A split that inserts its chain
+from the driver to the loads, taking every long net over 260 ps, is the
+next step for the first (run P14, not yet signed off).
