@@ -21,15 +21,34 @@ misses. Every figure below names the run it comes from:
 * P9, the routed top of P8 after a second routed ECO round (same record,
   section Second routed ECO round). The round repaired hold, slew and the
   port register spread on the extracted routes of P8 and routed again only
-  the nets that it changed. The top's Liberty views were written again from
-  P9, and its LEF is the same as on P8.
+  the nets that it changed.
 * P9-S, the top's whole sign-off run on P9 (recorded). It ended
   ``SIGNOFF OPEN`` with slack and electrical open, and DRC (370 windows),
   LVS and IR drop (1.50% VDD, 1.56% VSS) passed.
+* P11, the routed top of P9 after a third routed ECO round (same record,
+  section Third routed ECO round). The round estimated the wires of the
+  nets that it changed at M2 and repaired hold with 10 ps more uncertainty
+  at the tiles' clock pins. Its sign-off run P11-S met setup and hold at
+  every corner and left 14 pins over the slew limit.
+* P12, the routed top of P11 after a fourth routed ECO round (same record,
+  section Fourth routed ECO round). The round split the 12 long nets left
+  over the slew limit, each driven from more than 50 um away from its
+  loads, with 22 buffers. P12 is the current top. The top's GDS, netlist,
+  parasitics and Liberty views are written from P12, and its LEF is byte
+  for byte the one of P8.
+* P12-S, the top's whole sign-off run on P12 (recorded). It ended
+  ``SIGNOFF OPEN fbf_top (not signed off): 29 passed; open: electrical``.
+  Setup and hold are met at every corner in both modes, one pin is over
+  the slew limit, and DRC, LVS, IR drop and the clock checks pass.
+* P13, the same round on P11 with a wider rule, which split every long net
+  with a pin over 260 ps of slew (219 nets, 487 buffers).
+* P13-S, the top's sign-off run on P13, stopped after its timing checks.
+  It missed setup by 611.6 ps at SS on 51 of 22,188 endpoints, so P13 was
+  not kept and the flow returned to P12.
 
 The project's own checks ``make flat-timing``, ``make scan-shift`` and
-``make targets`` ran on the final netlists of P9, the flat timing with the parasitics of the
-tile's recorded sign-off run and of P9-S.
+``make targets`` ran on the final netlists of P12, the flat timing with the
+parasitics of the tile's recorded sign-off run and of P12-S.
 
 Hand-off views
 --------------
@@ -88,13 +107,14 @@ Liberty files of both levels into ``views/``, where they are committed, and
 sign-off requires them to equal a fresh hand-off (``[[rebuilt]]``). Each of
 these files names its generator in its first line. The committed views of
 the tile are those of P8. The top's SS and FF Liberty files are those of
-P9, and its LEF from P9 is byte for byte the one of P8. Every committed file
-equals its hand-off byte for byte (P8 for the tile, P9 for the top).
+P12, and its LEF from P12 is byte for byte the one of P8. Every committed
+file equals its hand-off byte for byte (P8 for the tile, P12 for the top).
 
-On P8 (both levels) and on P9 (the top) the hand-off's LEF and Liberty files
-are byte for byte the flow's own views, its netlists are those of the final
-stage, and its parasitics differ from the final stage's only in the date of
-the SPEF header.
+On P8 (both levels) the hand-off's LEF and Liberty files are byte for byte
+the flow's own views, its netlists are those of the final stage, and its
+parasitics differ from the final stage's only in the date of the SPEF
+header. The same holds on P12 for the top's LEF, its Liberty files at SS,
+TT and FF, its Verilog netlist and its three SPEF files.
 
 ``make readback`` reads ``views/fbf_top.lef`` and the SS and FF Liberty
 files in a fresh session with the ASAP7 platform, instantiates the block in
@@ -104,10 +124,11 @@ and on any pin that is missing from the LEF or either Liberty file, has the
 wrong direction, does not touch the outline or has no timing arc.
 ``make readback-fails`` requires it to stop on a LEF without ``in_valid``
 and on a Liberty file cut short. The pin and port tables below are its
-output on the hand-off views of P9 (``make readback
-READBACK_VIEWS=build/handoff/fbf_top``), which it read without a fault. Its
-pins, supplies, obstructions and orientations are the same as on the views
-of P8.
+output on the committed views of P12, which it read without a fault
+(``READBACK PASS fbf_top views in views``). It found all 1,144 signal pins
+in the LEF and in both Liberty files, and their positions, the supplies,
+the obstructions and the orientations are the same as on the hand-off
+views of P8.
 
 Outline and pins
 ----------------
@@ -262,8 +283,7 @@ points and 352 VSS points for sign-off.
 The workload of the testbench draws 241.4 mW at TT (P8-S, each tile counted
 at its own run's 11.9 mW, 190.3 mW for the sixteen), which is 345 mA on
 each rail at 0.70 V, or 5.4 mA per bump on average on either rail. Power at
-SS and FF was not measured, and power on P9 was not measured for these
-notes.
+SS and FF was not measured. P12-S reads 241.5 mW at TT.
 
 The specification allows the block 3% of static drop on each rail, from the
 bumps to the cells, and shares all of it between the levels: 2.5% for the
@@ -271,7 +291,8 @@ top and 0.5% for the tile. No part of the 3% is left to the chip, so the
 drop from the package to the bumps comes out of the chip's own budget. On
 P8 both levels meet their shares. P9-S reads 1.50% on VDD (10.5 mV at
 tile 15's terminal) and 1.56% on VSS (10.9 mV at tile 12's), within 0.01
-points of P8-S, so the table keeps the figures of P8-S.
+points of P8-S, so the table keeps the figures of P8-S. P11-S and P12-S
+read the same two figures.
 
 .. list-table::
    :header-rows: 1
@@ -320,58 +341,59 @@ port.
      - FF (ps)
      - source
    * - the top's 8,983 registers
-     - 354.9 to 491.1
-     - 252.2 to 358.8
-     - ``make handoff``, P9
+     - 354.9 to 493.5
+     - 252.2 to 361.1
+     - ``make handoff``, P12
    * - registers behind ``in_data``
-     - 355.8 to 446.4
-     - 252.8 to 330.4
-     - ``make handoff``, P9
+     - 355.8 to 447.2
+     - 252.8 to 332.4
+     - ``make handoff``, P12
    * - registers behind ``in_valid``, ``in_sob``, ``in_eob``
-     - 366.1 to 446.7
-     - 268.6 to 330.3
-     - ``make handoff``, P9
+     - 367.8 to 447.0
+     - 270.3 to 332.3
+     - ``make handoff``, P12
    * - registers behind ``in_channel``
-     - 367.2 to 443.0
-     - 269.8 to 328.2
-     - ``make handoff``, P9
+     - 368.9 to 445.1
+     - 271.5 to 330.2
+     - ``make handoff``, P12
    * - registers before ``out_valid``, ``out_data``
-     - 375.9 to 474.0
-     - 274.5 to 342.8
-     - ``make handoff``, P9
+     - 376.0 to 476.4
+     - 274.5 to 345.1
+     - ``make handoff``, P12
    * - registers before ``scan_out``
      - 359.0 to 457.6
      - 254.8 to 333.3
-     - ``make handoff``, P9
+     - ``make handoff``, P12
    * - first stage of the ``core_rst_n`` synchronizer
-     - 382.0 to 435.2
-     - 274.3 to 312.2
-     - ``make handoff``, P9
+     - 382.0 to 435.3
+     - 274.2 to 312.2
+     - ``make handoff``, P12
    * - clock pins of the sixteen tiles
-     - 220.2 to 305.7
-     - 167.4 to 236.5
-     - ``make handoff``, P9
+     - 220.2 to 308.2
+     - 167.4 to 238.9
+     - ``make handoff``, P12
    * - the tile's 3,892 registers, from the tile's clock pin
      - 128.8 to 185.3
      - 88.9 to 127.4
      - ``make handoff``, tile of P8
    * - mean arrival, to which the port budgets refer
-     - 426.8
-     - 306.7
-     - sign-off, P9-S
+     - 428.0
+     - 307.8
+     - sign-off, P12-S
    * - latest tile flip-flop (limit 595 ps at SS)
-     - 511.9
-     - 376.3
-     - ``make flat-timing``, P9
+     - 514.5
+     - 378.6
+     - ``make flat-timing``, P12
    * - spread over the flip-flops of both levels (limit 100 ps)
-     - 99.8
-     - 85.4
-     - ``make flat-timing``, P9
+     - 102.3
+     - 87.8
+     - ``make flat-timing``, P12
 
 The second ECO round changed the top's tree above the input port
 registers of one segment (16 leaf buffers and their 2 parents made
 smaller, P9). In P9-S the port registers lie within 37.3 ps of the mean at
-SS (limit 50 ps), 33.6 ps at TT and 32.3 ps at FF.
+SS (limit 50 ps), 33.6 ps at TT and 32.3 ps at FF. In P12-S they lie
+within 38.5 ps at SS, 34.8 ps at TT and 33.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -381,21 +403,21 @@ SS (limit 50 ps), 33.6 ps at TT and 32.3 ps at FF.
      - FF (ps)
      - source
    * - the ring's 55 registers
-     - 97.9 to 124.7
-     - 81.7 to 104.2
-     - ``make handoff``, P9
+     - 95.7 to 122.0
+     - 79.7 to 101.7
+     - ``make handoff``, P12
    * - registers behind ``ring_en``, ``ring_in``, ``scan_cfg_in``
-     - 97.9 to 124.7
-     - 81.8 to 104.2
-     - ``make handoff``, P9
+     - 95.8 to 122.0
+     - 79.8 to 101.7
+     - ``make handoff``, P12
    * - registers before ``ring_out``, ``scan_cfg_out``
-     - 97.9 to 114.1
-     - 81.8 to 95.3
-     - ``make handoff``, P9
+     - 95.8 to 111.7
+     - 79.8 to 93.1
+     - ``make handoff``, P12
    * - mean arrival of ``cfg_clk``
-     - 141.4
-     - 104.6
-     - sign-off, P9-S
+     - 138.7
+     - 102.4
+     - sign-off, P12-S
 
 Port timing
 -----------
@@ -459,70 +481,70 @@ data. Clock to output is the arrival at the pin with 5 fF of load.
      - hold FF
    * - ``in_data`` (1,024)
      - ``core_clk``
-     - -168.1
-     - 258.9
+     - -170.0
+     - 259.2
      - -168.3
-     - 226.5
+     - 228.5
    * - ``in_channel`` (10)
      - ``core_clk``
-     - -152.4
-     - 242.0
-     - -165.3
-     - 218.6
+     - -154.2
+     - 244.0
+     - -167.1
+     - 220.5
    * - ``in_valid``
      - ``core_clk``
-     - -64.7
-     - 240.2
-     - -118.0
-     - 219.0
+     - -66.4
+     - 240.1
+     - -119.8
+     - 218.9
    * - ``in_sob``
      - ``core_clk``
-     - -8.4
-     - 243.2
-     - -93.4
-     - 222.1
+     - -10.4
+     - 243.0
+     - -95.4
+     - 222.0
    * - ``in_eob``
      - ``core_clk``
-     - 3.3
-     - 207.5
-     - -79.5
-     - 193.2
+     - 1.5
+     - 209.4
+     - -81.3
+     - 195.0
    * - ``ring_en``
      - ``cfg_clk``
-     - 313.3
-     - -21.9
-     - 149.4
-     - 6.4
+     - 312.2
+     - -20.9
+     - 149.0
+     - 6.2
    * - ``ring_in``
      - ``cfg_clk``
-     - 55.1
-     - -9.3
-     - 17.0
-     - 11.5
+     - 57.3
+     - -11.4
+     - 18.9
+     - 9.5
    * - ``scan_en``
      - ``core_clk``
-     - 1,518.3
-     - 297.7
-     - 868.2
+     - 1,510.8
+     - 297.8
+     - 862.3
      - 230.1
    * - ``scan_en``
      - ``cfg_clk``
-     - 1,142.0
-     - -90.5
-     - 742.6
-     - -32.4
+     - 1,145.4
+     - -93.3
+     - 747.1
+     - -34.9
    * - ``scan_in`` (16)
      - ``core_clk``
-     - -82.4
-     - 299.4
-     - -88.1
-     - 236.2
+     - -84.0
+     - 288.9
+     - -89.6
+     - 225.9
    * - ``scan_cfg_in``
      - ``cfg_clk``
-     - 30.9
-     - 4.2
-     - -18.1
-     - 39.1
+     - 33.6
+     - 1.5
+     - -15.6
+     - 36.7
    * - ``core_rst_n``
      - ``core_clk``
      - -359.8
@@ -531,9 +553,9 @@ data. Clock to output is the arrival at the pin with 5 fF of load.
      - none
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - 3.8
+     - 6.6
      - none
-     - -17.5
+     - -15.2
      - none
 
 .. list-table::
@@ -545,31 +567,31 @@ data. Clock to output is the arrival at the pin with 5 fF of load.
      - clock to output FF
    * - ``out_valid``
      - ``core_clk``
-     - 581.5 to 582.2
-     - 381.4 to 383.0
+     - 581.6 to 582.4
+     - 381.5 to 383.0
    * - ``out_data`` (64)
      - ``core_clk``
-     - 534.1 to 646.5
-     - 364.3 to 422.8
+     - 534.2 to 648.8
+     - 364.3 to 425.0
    * - ``scan_out`` (16)
      - ``core_clk``
-     - 537.3 to 779.0
+     - 537.4 to 779.0
      - 353.9 to 593.3
    * - ``ring_out``
      - ``cfg_clk``
-     - 318.5 to 319.3
-     - 216.0 to 222.1
+     - 315.9 to 316.8
+     - 213.8 to 219.9
    * - ``scan_cfg_out``
      - ``cfg_clk``
-     - 306.4 to 310.6
-     - 211.1 to 212.1
+     - 304.0 to 308.1
+     - 208.9 to 210.0
 
-All figures are in ps, from ``make readback`` on the views of P9. With the
+All figures are in ps, from ``make readback`` on the views of P12. With the
 edge at the block's ``core_clk`` pin as time 0, the channelizer's outputs
 must change after the largest hold time of its ports and before one period
-less the largest setup time. That is between 258.9 and 996.7 ps at SS and
-between 226.5 and 1,079.5 ps at FF. The packetizer sees ``out_data`` change
-between 534.1 and 646.5 ps at SS and between 364.3 and 422.8 ps at FF. The
+less the largest setup time. That is between 259.2 and 998.5 ps at SS and
+between 228.5 and 1,081.3 ps at FF. The packetizer sees ``out_data`` change
+between 534.2 and 648.8 ps at SS and between 364.3 and 425.0 ps at FF. The
 long hold times follow from the insertion above, so the chip's registers on
 these ports must be clocked about as late as the block's port registers.
 
@@ -674,8 +696,8 @@ cycle t, ``out_valid`` is high from cycle t + 19 to t + 274 and low in
 cycles t + 18 and t + 275, unless a reset intervenes. The testbench checks
 the exact cycle of the first output word on the RTL and on the synthesized
 and final netlists of both levels. The ``latency`` run passed in the gate
-simulation of the tile's sign-off on P8 and of P8-S. The gate simulation
-of P9's netlist is not reported in these notes. The two polarization
+simulation of the tile's sign-off on P8, of P8-S and of P12-S, which read
+19 cycles on P12's final netlist. The two polarization
 instances stay aligned when both receive their bursts in the same cycles,
 since each image follows its own ``in_eob`` and not the reset.
 
@@ -710,13 +732,13 @@ chain may return the complement of the bits shifted in.
      - inverted
 
 The lengths and polarities come from ``make scan-shift`` on the final
-netlists of P9, which also flushed a pattern through every chain. They are
+netlists of P12, which also flushed a pattern through every chain. They are
 the same as on the earlier layouts.
 
 In shift mode ``scan_en`` is 1, which also forces every clock gate open,
 ``in_valid`` and ``ring_en`` are 0, both resets are held high, and both
 clocks run at up to 100 MHz. The scan ports and ``ring_out`` carry the
-tester's 2 ns in and out. ``scan_en`` must settle 1,518.3 ps (SS, P9) before
+tester's 2 ns in and out. ``scan_en`` must settle 1,510.8 ps (SS, P12) before
 the next ``core_clk`` edge at the pin, so an at-speed capture needs it low
 more than one cycle ahead. No test patterns were generated, and capture was
 not timed as a mode of its own.
@@ -725,10 +747,11 @@ Known misses
 ------------
 
 ``fbf_top`` is not signed off. Its misses are the open items of
-``tb/pending``, with their figures on P9 where they were measured, and two
-faults of the views found by the read-back. Hold at every
-corner in both modes and the ``core_clk`` port register spread, which were
-open on P8, pass in P9-S.
+``tb/pending``, with their figures from the latest run that measured them,
+and two faults of the views found by the read-back. Setup, which P9 missed
+on one path, and hold, which P8 missed, pass at every corner in both modes
+in P12-S. The ``core_clk`` port register spread, open on P8, passes in
+P12-S as well.
 
 .. list-table::
    :header-rows: 1
@@ -736,41 +759,40 @@ open on P8, pass in P9-S.
    * - item
      - figure
      - source
-   * - setup at SS and TT, func mode
-     - -324.3 ps at SS and -101.9 ps at TT on 1 of 22,188 endpoints (``u_input_stage.port_data[731]_reg`` to ``g_tile[7].u_tile/sample_data[51]``)
-     - sign-off, P9-S
    * - slew
-     - 74 pins over the 320 ps limit at SS (worst ``_26374_/A``, 1,054 ps), 54 at TT, 50 at FF, in func and shift
-     - sign-off, P9-S
+     - 1 pin over the 320 ps limit at SS, in func and shift (``_26884_/Y``, 334 ps), none at TT or FF
+     - sign-off, P12-S
    * - flat timing
-     - setup -391.9 ps at SS on the path of the setup miss above, hold -2.7 ps at FF (``u_exchange.destination[1482]`` to ``u_fine.xin_q[42]`` of tile 9), which P9-S meets through the tile's Liberty view
-     - ``make flat-timing``, P9
+     - ``core_clk`` spread over the flip-flops of both levels 102.3 ps at SS against 100 ps (``u_exchange.destination[651]`` at 412.2 ps to ``u_coarse.sample_q[53]`` of tile 9 at 514.5 ps), in func and shift. Setup and hold pass (+21.7 ps at SS, +1.5 ps at FF)
+     - ``make flat-timing``, P12
    * - clock tree path in the top's Liberty model
-     - ``core_clk`` minimum 231.8 ps and maximum 467.7 ps at SS, 265.5 and 225.2 ps at FF, so the minimum lies above the maximum at FF
-     - ``make readback``, P9
+     - ``core_clk`` minimum 231.8 ps and maximum 293.5 ps at SS, 265.5 and 227.5 ps at FF, so the minimum lies above the maximum at FF
+     - ``make readback``, P12
    * - LEF symmetry
      - no ``SYMMETRY`` statement, so only R0 is legal to tools that honour it
-     - ``make readback``, P9
+     - ``make readback``, P12
 
-The setup and slew misses come from one step of the second ECO round. Its
-incremental global route does not count the wires that stay, so it sent
-some long nets down the lower layers of the channels instead of over the
-tiles. The failing path crosses a 100 um net that ran 101 um on M6 over a
-tile in P8 and now runs on M2 and M3 around it. The path runs from a port
-register to a tile pin inside the block, so no port arc of the models
-contains it.
+The pin over the slew limit is the output of ``_26884_``, an INVx1 that
+drives ``sample_data[469]`` 107 um on M6 to a pin of tile 7. It read
+276 ps on the third round's extraction, and 334 ps once the fourth round
+had routed it again beside the buffers that it put on the net next to it.
+P13 split every long net near the limit to catch such nets, but its buffer
+chains ran back and forth between the channels (run record *Closure of
+the top by class*, section Fourth routed ECO round) and it missed setup, so
+the flow keeps P12.
 
-On P9 the model's minimum at SS (231.8 ps) lies below the arrival at every
-port register (355.8 to 474.0 ps), and at FF the minimum lies above the
-maximum. The cause of the model's figures has not been traced. The port
-arcs come from the real arrivals and are not affected. The model's
-``cfg_clk`` insertion (103.0 to 118.8 ps at SS, 86.0 to 99.3 ps at FF) lies
-within the arrivals at the ring's registers.
+On P12 both of the model's figures at SS (231.8 and 293.5 ps) lie below the
+arrival at every port register (355.8 to 476.4 ps), and at FF the minimum
+lies above the maximum. The cause of the model's figures has not been
+traced. The port arcs come from the real arrivals and are not affected.
+The model's ``cfg_clk`` insertion (100.7 to 116.2 ps at SS, 83.9 to
+96.9 ps at FF) lies within the arrivals at the ring's registers.
 
 What was run for these notes: ``make handoff`` on the final databases of the
-tile (P8) and the top (P9), ``make readback`` on the top's hand-off views of
-P9, the tile's recorded sign-off run, P8-S, P9-S, and ``make flat-timing``,
-``make scan-shift`` and ``make targets`` on P9. ``make readback-fails`` was not run on the
-views of P8 or P9. No chip-level
-placement, flat chip timing, chip LVS or drop analysis with the chip's
-package was run.
+tile (P8) and the top (P12), ``make readback`` on the committed views of
+P12, the tile's recorded sign-off run, P8-S, P9-S, P11-S, P12-S and
+P13-S, and ``make flat-timing``, ``make targets`` and ``make scan-shift``
+on P12.
+``make readback-fails`` was not run on the views of P8, P9 or P12. No
+chip-level placement, flat chip timing, chip LVS or drop analysis with the
+chip's package was run.
