@@ -107,6 +107,7 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 It runs the model's self-check, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile through global
 placement with the floorplan and constraint checks, and `signoff run
---early` on the placed tile and the synthesized top. It took 15.0 minutes
-on 5 cores (CPUs 10 to 14, beside a sign-off run on the others) from a
-clean clone of commit 4d4c945: 7 passed, 0 failed.
+--early` on the placed tile and the synthesized top. It took 18.0 minutes
+on 5 cores (CPUs 10 to 14, beside a development run on the others) from a
+clean clone of commit d5a3b3c: 7 passed, 0 failed. Later commits change
+only documents.
