@@ -449,9 +449,18 @@ worst path ``place9662`` at x = 111.5 um drives a split buffer at 205.4 um,
 which drives one at 113.6 um, which drives ``_26726_`` at 210.1 um, so a
 net of 102 um became segments of 94, 92 and 97 um. Run P12's two-buffer
 chains were reversed the same way, with segments of two thirds of the net
-instead of one third. The flow keeps run P12. Inserting from the driver to
-the loads is the fix; a run of it (P14) had not reached sign-off when this
-record was written.
+instead of one third. The flow keeps run P12.
+
+Run P14 inserted the chains from the driver to the loads, with P13's rule
+(code not committed; the same 219 nets and 487 buffers, 745 changed nets
+and 5,107 beside them). Detailed routing (6 threads) went from 20,737
+violations to 0 in nine passes. It was not signed off; an own timing
+session at SS on its final extraction with the flow's constraints read
+core_clk setup +89.9 ps and 19 pins over the slew limit, the worst 760 ps
+at the input of a split buffer, so it is no better than run P12 and was
+not kept. Where the straight line between driver and loads crosses a tile,
+the split points fall on the tile and legalization moves the buffers into
+the channels; a split along the channels was not tried.
 
 Verdicts
 --------
@@ -554,5 +563,6 @@ tiles' clock pins closed the hold miss that flat timing found inside tile
 9. What stays open is one pin over slew at SS, a net that the fourth round
 routed again beside its new buffers, and the core_clk spread over both
 levels in flat timing at SS, 2.3 ps over. A split that inserts its chain
-from the driver to the loads, taking every long net over 260 ps, is the
-next step for the first (run P14, not yet signed off).
+from the driver to the loads and takes every long net over 260 ps (run
+P14) left 19 pins over; a split along the channels, or a driver upsized on
+the one net left, is what remains to try.
