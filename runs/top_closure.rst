@@ -458,9 +458,10 @@ violations to 0 in nine passes. It was not signed off; an own timing
 session at SS on its final extraction with the flow's constraints read
 core_clk setup +89.9 ps and 19 pins over the slew limit, the worst 760 ps
 at the input of a split buffer, so it is no better than run P12 and was
-not kept. Where the straight line between driver and loads crosses a tile,
-the split points fall on the tile and legalization moves the buffers into
-the channels; a split along the channels was not tried.
+not kept. Its slow split nets were not read. A split point on a straight
+line that crosses a tile falls on the tile, where no cell can stand, which
+would move the buffer into a channel; whether that happened was not
+checked, and a split along the channels was not tried.
 
 Verdicts
 --------
