@@ -181,7 +181,18 @@ $(TOP)/eco4_place.odb: $(TOP)/eco3.odb $(TOP)/eco3.spef $(TOP_COMMON) flow/lib/r
 $(TOP)/eco4.odb: $(TOP)/eco4_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) ECO_ROUND=4 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco4_route.log
 
-$(TOP)/final.odb: $(TOP)/eco4.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
+$(TOP)/eco4.spef: $(TOP)/eco4.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) EXTRACT_STAGE=eco4 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco4.log
+
+# The fifth round: stronger drivers for the nets that the fourth round's routes left over the slew limit
+$(TOP)/eco5_place.odb: $(TOP)/eco4.odb $(TOP)/eco4.spef $(TOP_COMMON) flow/lib/route_eco2.tcl flow/lib/eco_procs.tcl \
+  flow/lib/port_spread.tcl $(TOP_SDC)
+	$(TOP_ENV) ECO_ROUND=5 $(OPENROAD) flow/lib/route_eco2.tcl 2>&1 | tee $(TOP)/logs/9_eco5_place.log
+
+$(TOP)/eco5.odb: $(TOP)/eco5_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
+	$(TOP_ENV) ECO_ROUND=5 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco5_route.log
+
+$(TOP)/final.odb: $(TOP)/eco5.odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/10_final.log
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
@@ -198,7 +209,7 @@ $(TOP)/views/.written: $(TOP)/final.odb $(TOP_COMMON) flow/lib/abstract.tcl
 	touch $@
 
 .PHONY: fbf_top-synth fbf_top-scan fbf_top-floorplan fbf_top-global fbf_top-place fbf_top-check \
-  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-eco2 fbf_top-eco3 fbf_top-eco4 fbf_top-final fbf_top-gds \
+  fbf_top-cts fbf_top-grt fbf_top-route fbf_top-eco fbf_top-eco2 fbf_top-eco3 fbf_top-eco4 fbf_top-eco5 fbf_top-final fbf_top-gds \
   fbf_top-views
 fbf_top-synth: $(TOP)/synth.v
 fbf_top-scan: $(TOP)/scan.odb
@@ -212,6 +223,7 @@ fbf_top-eco: $(TOP)/eco.odb
 fbf_top-eco2: $(TOP)/eco2.odb
 fbf_top-eco3: $(TOP)/eco3.odb
 fbf_top-eco4: $(TOP)/eco4.odb
+fbf_top-eco5: $(TOP)/eco5.odb
 fbf_top-final: $(TOP)/final.odb
 fbf_top-gds: $(TOP)/final.gds
 fbf_top-views: $(TOP)/views/.written

@@ -128,7 +128,7 @@ set port_spread_cells {
   BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_SL BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L
 }
 set eco2_slew_margin 10
-set final_stage eco4
+set final_stage eco5
 
 # THIRD ROUTED ECO ROUND
 # The second round routed some changed nets again down the channels on M2 and M3 (run P9: a 100 um net from a BUFx3
@@ -167,3 +167,18 @@ proc eco3_settings {summary} {
 set eco4_split_distance 50.0
 set eco4_split_segment 40.0
 set eco4_split_cell BUFx4f_ASAP7_75t_L
+
+# FIFTH ROUTED ECO ROUND
+# The fourth round routed again, beside its new buffers, a net that had met the slew limit: one pin of run P12 at
+# 334 ps against 320 ps at SS in sign-off, an INVx1 driving 107 um on M6 to a tile pin. Its 22 buffers had moved 712
+# nets on their neighbours. The fifth round gives each driver left over the limit a cell of three times its drive,
+# which changes two nets and the cells beside one cell, where a split would add new long wires again.
+set eco5_upsize_factor 3.0
+# The same round moves the registers of core_clk whose arrival at SS lies below 415 ps to a later leaf net within
+# 20 um. In P12's flat timing the latest tile flip-flop takes core_clk at 514.5 ps at SS, so 100 ps of skew reach
+# down to 414.5 ps; the top's registers there (2 of 8,983, both on one net of the tree's second level) took it at
+# 412.2 and 412.9 ps, and the next at 415.5 ps. The top's own timing reads the same arrivals as the flat timing
+# (412.15 ps for u_exchange.destination[651]_reg in both). Hold at FF into that register was +45.3 ps on the
+# fourth round's routes, and the nearest leaf net that comes later arrives about 27 ps later.
+set eco5_clock_floor 415.0
+set eco5_clock_distance 20.0

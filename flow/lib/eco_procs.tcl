@@ -290,7 +290,11 @@ proc split_slow_long_nets {corner min_distance_um segment_um buffer_cell tag sum
     if {$sta_net eq "NULL" || $sta_net eq ""} {
       error "split_slow_long_nets: timing has no net $name"
     }
-    # From the loads back to the driver: each buffer takes every load of the net that it is put on.
+    # insert_buffer -net puts its buffer right after the net's driver and leaves the loads on the net. With k running
+    # from the loads back, the chain so runs from the driver to the buffer nearest the loads, then back to the one
+    # nearest the driver, and on to the loads: with two buffers, segments of two thirds, one third and two thirds of the
+    # distance. Run P12 was built so and its split nets met the slew limit at sign-off; a chain in the driver-to-load
+    # order under a wider rule (run P14) left 19 pins over the limit, so the order is kept and P12 rebuilds as it was.
     for {set k $count} {$k >= 1} {incr k -1} {
       set x [expr {($dx + ($lx - $dx) * $k / ($count + 1.0)) / $dbu}]
       set y [expr {($dy + ($ly - $dy) * $k / ($count + 1.0)) / $dbu}]
@@ -302,4 +306,179 @@ proc split_slow_long_nets {corner min_distance_um segment_um buffer_cell tag sum
       $tag $name $distance $count]
   }
   return $inserted
+}
+
+# A net whose extracted slew stays over the limit after repair_design gets a stronger driver: the cell of the same
+# function and threshold voltage whose drive (the xN of its name) is the smallest at or above `factor` times the
+# driver's, or the strongest there is. Run P12 left one such pin (334 ps against 320 ps at SS), an INVx1 driving
+# 107 um to a tile pin, routed again in the fourth round beside that round's buffers. Pins are read from the slew
+# report of the corner given; cells that match a pattern of dont_use are not chosen. Returns the number of cells
+# resized.
+proc drive_strength {name} {
+  if {![regexp {x(\d*)(?:p(\d+))?[a-z]*_ASAP7} $name -> whole fraction] || ($whole eq "" && $fraction eq "")} {
+    return ""
+  }
+  return [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0.0 : "0.$fraction")}]
+}
+
+proc upsize_slow_drivers {corner factor dont_use tag summary} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner $corner -digits 3
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "upsize_slow_drivers: no pin $pin_name"
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      error "upsize_slow_drivers: no net on pin $pin_name"
+    }
+    set found 0
+    foreach driver [get_pins -of_objects [get_nets [get_full_name $net]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] "$pin_name $slew"
+      set found 1
+    }
+    if {!$found} {
+      puts $summary "$tag: $pin_name at $slew ns over the slew limit has no cell driver, left as it is"
+    }
+  }
+  set resized 0
+  dict for {inst_name why} $drivers {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "upsize_slow_drivers: no cell $inst_name"
+    }
+    set master [[$inst getMaster] getName]
+    set strength [drive_strength $master]
+    set suffix [lindex [split $master _] end]
+    if {$strength eq ""} {
+      puts $summary "$tag: driver $inst_name ($master) of $why has no drive strength in its name, left as it is"
+      continue
+    }
+    set best ""
+    set best_strength 0
+    set strongest ""
+    set strongest_strength 0
+    # The kit names a cell by its function, then x and its drive: INVx1, NAND2xp5, BUFx4f. Cells of the same
+    # function, threshold voltage and pins are the candidates.
+    set family [string range $master 0 [expr {[string first x $master] - 1}]]
+    set pins [lsort [lmap pin [get_lib_pins */$master/*] {get_name $pin}]]
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$suffix] {
+      set name [get_name $cell]
+      if {[lsort [lmap pin [get_lib_pins */$name/*] {get_name $pin}]] ne $pins} continue
+      set barred 0
+      foreach pattern $dont_use {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$barred} continue
+      set s [drive_strength $name]
+      if {$s eq ""} continue
+      if {$s >= $factor * $strength && ($best eq "" || $s < $best_strength)} {
+        set best $name
+        set best_strength $s
+      }
+      if {$s > $strongest_strength} {
+        set strongest $name
+        set strongest_strength $s
+      }
+    }
+    if {$best eq ""} {
+      set best $strongest
+    }
+    if {$best eq "" || $best eq $master} {
+      puts $summary "$tag: driver $inst_name ($master) of $why has no stronger equivalent, left as it is"
+      continue
+    }
+    replace_cell $inst_name $best
+    incr resized
+    puts $summary "$tag: driver $inst_name of $why resized from $master to $best"
+  }
+  return $resized
+}
+
+# The tree builder hangs some registers on a net that also drives the next level's buffer. One of them,
+# u_exchange.destination[651]_reg, took core_clk 3.4 ps before any other register of the top (run P12: 412.2 ps
+# at SS), and the core_clk skew over the flip-flops of both levels came to 102.3 ps, against the limit of 100, up to
+# the latest flip-flop of tile 9 at 514.5 ps. Each register of `clock` (hardened blocks aside) whose latest arrival
+# among the loaded corners lies below `floor` moves to the nearest leaf net of that clock (a net of clock buffers that
+# drives only registers) whose driver's output arrives at `floor` or later, within `max_distance_um` of the register.
+# Only the two clock nets change; the round routes them again. Returns the number of registers moved.
+proc move_early_registers {clock floor max_distance_um tag summary} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isBlock] || [$master getType] ne "CORE" || [string match BUF* [$master getName]] \
+        || [string match INV* [$master getName]] || [string match ICG* [$master getName]]} {
+        set registers_only 0
+      }
+    }
+    if {$driver eq "" || !$registers_only || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival < $floor} continue
+    lassign [$driver getAvgXY] ok x y
+    lappend leaves [list $net $x $y $arrival]
+  }
+  set moved 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] < 0} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival >= $floor} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    # A hardened block's clock pin counts as a register's in the timing, but its tree is the block's own.
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    lassign [$iterm getAvgXY] ok px py
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net x y leaf_arrival
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+      if {$distance <= $max_distance_um && ($best eq "" || $distance < $best_distance)} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set old [$iterm getNet]
+    if {$best eq ""} {
+      puts $summary [format "%s: %s at %.1f ps on %s has no leaf net within %.0f um, left as it is" $tag \
+        [get_full_name $pin] $arrival [$old getName] $max_distance_um]
+      continue
+    }
+    lassign $best net x y leaf_arrival
+    # Hold into the register before the move, at the fast corner, for the record
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    sta::redirect_string_begin
+    report_checks -path_delay min -corner FF -to [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] -format end -digits 1
+    set hold_text [sta::redirect_string_end]
+    set hold "?"
+    puts $hold_text
+    foreach line [split $hold_text \n] {
+      if {[regexp {(-?[0-9]+\.[0-9]+)\s*\((?:MET|VIOLATED)\)\s*$} $line -> value] && ($hold eq "?" || $value < $hold)} {
+        set hold $value
+      }
+    }
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+    puts $summary [format "%s: %s at %.1f ps moved from %s to %s (driver's output at %.1f ps, %.1f um away; worst hold at FF through the register before the move %s ps)" $tag \
+      [get_full_name $pin] $arrival [$old getName] [$net getName] $leaf_arrival $best_distance $hold]
+  }
+  return $moved
 }
