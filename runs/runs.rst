@@ -281,7 +281,7 @@ and DRC are given only where the stage produces them.
      - `top closure <top_closure.rst>`_
    * - P12
      - fbf_top
-     - GDS, fourth routed ECO round on P11 (12 nets over slew split by 22 buffers; 75 changed nets and 712 beside them routed again; not kept)
+     - GDS, fourth routed ECO round on P11 (12 nets over slew split by 22 buffers; 75 changed nets and 712 beside them routed again)
      -
      -
      - +10.0 (estimate, every corner)
@@ -318,6 +318,36 @@ and DRC are given only where the stage produces them.
      -
      -
      -
+     - `top closure <top_closure.rst>`_
+   * - P14
+     - fbf_top
+     - GDS, fourth routed ECO round on P11 with P13's rule and the chains in driver-to-load order (code not committed; not kept): 19 pins over slew at SS in an own timing session
+     - +89.9 (own timing session)
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `top closure <top_closure.rst>`_
+   * - P15
+     - fbf_top
+     - GDS, fifth routed ECO round on P12 (the driver of the one pin over slew made INVx3, the earliest top register moved to a later leaf of the clock tree; 4 changed nets and 44 beside them routed again)
+     - +105.9 (flow's own timing)
+     -
+     - +8.1 (flow's own timing, FF)
+     -
+     - 0 (router)
+     -
+     - `top closure <top_closure.rst>`_
+   * - P15-S
+     - fbf_top
+     - whole sign-off run (recorded): SIGNOFF PASS, 30 passed
+     - +76.1
+     -
+     - +8.1 (FF)
+     -
+     - pass (370 windows)
+     - 6,095.1
      - `top closure <top_closure.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.

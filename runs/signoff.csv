@@ -17,7 +17,7 @@ fbf_tile,wire_length_um,110698
 fbf_top,bench_beams_per_cycle,128
 fbf_top,bench_cycles,6376
 fbf_top,bench_latency_cycles,19
-fbf_top,cell_area_um2,6095.08
+fbf_top,cell_area_um2,6095.11
 fbf_top,core_area_um2,174758
 fbf_top,die_area_um2,176642
 fbf_top,excepted_endpoints,108
@@ -25,8 +25,8 @@ fbf_top,exceptions,20
 fbf_top,hold_slack_ns,0.008108
 fbf_top,max_delays_ns,1
 fbf_top,period_ns,1
-fbf_top,power_mw,241.462
-fbf_top,setup_slack_ns,0.075639
+fbf_top,power_mw,241.454
+fbf_top,setup_slack_ns,0.076111
 fbf_top,synth_cells,23254
 fbf_top,timed_endpoints,44521
 fbf_top,wire_length_um,1.30312e+06

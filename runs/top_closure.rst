@@ -463,6 +463,67 @@ line that crosses a tile falls on the tile, where no cell can stand, which
 would move the buffer into a channel; whether that happened was not
 checked, and a split along the channels was not tried.
 
+Fifth routed ECO round
+----------------------
+
+Run P12 left two misses: one pin over the slew limit in sign-off and the
+core_clk spread over both levels in flat timing, 102.3 ps at SS against
+100. Read on P12's databases (the fourth round's extraction, the flow's
+constraints, a session of the top alone):
+
+- ``_26884_`` is an INVx1 (LVT) driving 107 um of ``sample_data[469]`` to
+  a pin of tile 7, at 334 ps on P12's extraction. Its net was routed again
+  beside the fourth round's buffers; no cell was added on it.
+- The earliest register over both levels is the top's
+  ``u_exchange.destination[651]_reg`` at 412.2 ps at SS, 3.4 ps before the
+  next (``u_input_stage.port_data[88]_reg`` at 415.5 ps), in the top's own
+  timing and in the flat timing alike. The tree builder hung it on
+  ``clknet_2_1__leaf_clock_h1w_root``, a net of the tree's second level
+  whose other ten loads are leaf buffers (driver output at 408.0 ps). 186
+  of the top's registers sit on such nets; this is the only one below
+  415 ps. The latest flip-flop is tile 9's ``u_coarse.sample_q[53]`` at
+  514.5 ps, and tile 12's comes at 512.5 ps, so 100 ps of skew reach down
+  to 414.5 ps.
+
+A fifth round (``ECO_ROUND=5``, make targets ``eco4.spef``,
+``eco5_place.odb``, ``eco5.odb``) reads the fourth round's extracted
+routes and makes only two kinds of change, since P12 met setup and hold at
+every corner in sign-off. ``upsize_slow_drivers`` gives each driver of a
+pin over the slew limit at SS the cell of the same function and threshold
+voltage with the smallest drive of at least three times its own.
+``move_early_registers`` moves each register of core_clk (the tiles
+aside) whose arrival at SS lies below 415 ps to the nearest leaf net of
+core_clk within 20 um whose driver's output comes at 415 ps or later. The
+round's first version ran ``repair_design`` and hold repair as the earlier
+rounds do; with their margins they changed 114 nets (4 buffers, 52 hold
+buffers) and put 343 more up for routing again, so they were left out.
+The first version of ``move_early_registers`` also took the tiles' clock
+pins for registers and moved all sixteen; it now leaves hardened blocks
+aside. Neither version was routed.
+
+Run P15 (on run P12's database)::
+
+    eco5: driver _26884_ of _26884_/Y 333.988 resized from INVx1_ASAP7_75t_L to INVx3_ASAP7_75t_L
+    eco5: u_exchange.destination[651]_reg/CLK at 412.2 ps moved from clknet_2_1__leaf_clock_h1w_root to clknet_leaf_0_clock_h1w_root (driver's output at 438.2 ps, 7.9 um away; worst hold at FF through the register before the move 31.9 ps)
+    nets to route again: 4 changed, 44 on cells beside new or resized ones
+
+Detailed routing (12 threads) went from 85 violations to 0 in four passes,
+in about 25 min. The flow's own timing on the round's extraction (three
+corners, the flow's constraints) read no pin over the slew or capacitance
+limits at SS, TT or FF, core_clk setup +105.9 ps at SS, hold +8.1 ps at
+FF, ``destination[651]`` at 443.6 ps with hold +16.5 ps at FF. Flat timing
+on P15's final netlist and extraction with the tile of P8 (func, 2 threads
+a corner)::
+
+    FLAT TIMING PASS spread core_clk SS: 99.0 ps over 71255 flip-flops of both levels (at most 100), from u_input_stage.port_data[88]_reg/CLK at 415.5 ps to g_tile[9].u_tile/u_coarse.sample_q[53]_reg/CLK at 514.5 ps
+    FLAT TIMING PASS setup func SS: worst slack 21.7 ps (at least 0)
+    FLAT TIMING PASS hold func FF: worst slack 1.5 ps (at least 0)
+
+The skew now passes by 1.0 ps, against the port registers, whose arrivals
+the second round balanced for the port budgets. The top's views from P15
+differ from P12's by at most 0.031 in any Liberty figure (ps, fF; the
+area by 0.031 um2) and not at all in the LEF.
+
 Verdicts
 --------
 
@@ -494,6 +555,19 @@ port registers lie within 38.5 ps of core_clk's mean at SS, and clock slew
 (33.6 ps), IR drop (1.50% VDD, 1.56% VSS), DRC and LVS pass. The one pin
 over the slew limit (``_26884_/Y``, 334 ps at SS) is in ``tb/pending``.
 
+Run P15's whole sign-off run (``P15-S``, files of 00ec403, ``--record``, 3
+cores beside a clean-checkout build, about 2 h 15 min, most of it DRC) ended::
+
+    figures: bench_beams_per_cycle=128 bench_latency_cycles=19 bench_cycles=6376 synth_cells=23254 die_area_um2=1.7664e+05 core_area_um2=1.7476e+05 cell_area_um2=6095.1 wire_length_um=1.3031e+06 power_mw=241.45 period_ns=1 setup_slack_ns=0.076111 hold_slack_ns=0.008108 timed_endpoints=44521 exceptions=20 excepted_endpoints=108 max_delays_ns=1
+    SIGNOFF PASS fbf_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Setup +76.1 ps at SS (+220.0 at TT, +299.5 at FF), hold +8.1 ps at FF
+(+17.0 at TT, +29.3 at SS), no pin over the slew, capacitance or fanout
+limits (electrical 19 of 19), port registers of core_clk within 38.4 ps of
+the mean at SS (limit 50), clock slew 33.6 ps at TT (limit 60), IR drop
+1.50% VDD and 1.56% VSS (limit 2.5%), DRC (370 windows) and LVS pass, and
+``tb/pending`` is empty.
+
 Before and after
 ----------------
 
@@ -505,8 +579,10 @@ Before and after
      - run P8 (sign-off of c39e5c1's files)
      - run P9 (sign-off of 4d4c945's files)
      - run P12 (sign-off of c55b0c7's files)
+     - run P15 (sign-off of 00ec403's files)
    * - static IR drop
      - 11.55% VDD, 8.78% VSS (fail)
+     - 1.50% VDD, 1.56% VSS (pass)
      - 1.50% VDD, 1.56% VSS (pass)
      - 1.50% VDD, 1.56% VSS (pass)
      - 1.50% VDD, 1.56% VSS (pass)
@@ -515,39 +591,47 @@ Before and after
      - 0
      - 0 (first route; the round's own route is incremental)
      - 0 (the same; the third and fourth rounds' routes are incremental)
+     - 0 (the same; the fifth round's route is incremental)
    * - setup at SS
      - -150.3 ps on 3 endpoints
      - +66.3 ps (pass)
      - -324.3 ps on 1 endpoint (open)
      - +75.6 ps (pass)
+     - +76.1 ps (pass)
    * - hold at FF
      - -36.3 ps on 493 endpoints
      - -9.8 ps on 22 endpoints (open)
      - +5.0 ps (pass; +17.5 ps at TT)
      - +8.1 ps (pass; +18.3 ps at TT)
+     - +8.1 ps (pass; +17.0 ps at TT)
    * - slew at SS
      - 282 pins over
      - 130 pins over (open)
      - 74 pins over, worst 1.054 ns (open)
      - 1 pin over, 0.334 ns (open)
+     - 0 pins over (pass)
    * - clock pin slew
      - 78.4 ps at TT (fail)
      - 31.8 ps (pass)
      - 34.6 ps (pass)
+     - 33.6 ps (pass)
      - 33.6 ps (pass)
    * - port register spread, SS
      - pass
      - 51.6 ps against 50 (open)
      - 37.3 ps (pass)
      - 38.5 ps (pass)
+     - 38.4 ps (pass)
    * - core_clk spread over both levels (flat timing)
      - 124.9 ps SS, 108.7 ps FF
      - 110.8 ps SS (miss), 88.6 ps FF
      - 99.8 ps SS, 85.4 ps FF (pass)
      - 102.3 ps SS (miss), 87.8 ps FF
+     - 99.0 ps SS (pass), 87.8 ps FF
    * - die
      - 437.568 um square
      - 420.288 um square (176,642 um2, goal at most 182,300)
+     - the same
      - the same
      - the same
    * - DRC, LVS
@@ -555,15 +639,17 @@ Before and after
      - pass (370 windows)
      - pass (370 windows)
      - pass
+     - pass (370 windows)
 
 Run P8's three open classes came from one step: the ECO repaired hold and
 slew on the routed top's parasitics and then routed every net again. The
 second round closed hold and the port register spread. The third and
 fourth rounds closed setup and all but one slew pin, and the margin at the
 tiles' clock pins closed the hold miss that flat timing found inside tile
-9. What stays open is one pin over slew at SS, a net that the fourth round
-routed again beside its new buffers, and the core_clk spread over both
-levels in flat timing at SS, 2.3 ps over. A split that inserts its chain
-from the driver to the loads and takes every long net over 260 ps (run
-P14) left 19 pins over; a split along the channels, or a driver upsized on
-the one net left, is what remains to try.
+9. The fifth round gave the last slow net a stronger driver and moved the
+one register that the tree builder had hung on a second-level net, which
+closed the slew limit and the core_clk spread over both levels (99.0 ps
+at SS, 1.0 ps inside the limit). Run P15 is signed off (P15-S). A split
+that inserts its chain from the driver to the loads and takes every long
+net over 260 ps (run P14) left 19 pins over and was not kept; the fourth
+round's chains stay reversed, as recorded above.
