@@ -9,8 +9,9 @@ station ASIC places two instances, one for each polarization. The arithmetic,
 the burst rules and the ports are specified in the Iapetus-FBF specification
 and in Interfaces.
 
-The block is **not signed off**. Its open items are listed under Known
-misses. Every figure below names the run it comes from:
+Both levels are signed off: the tile on P8 and the top on P15 (below).
+The findings of the views' read-back are listed under Known misses. Every
+figure below names the run it comes from:
 
 * P8, the tile at its 58% outline (88.56 um die, 86.4 um core) and the top
   built on it (420.288 um die), both from the run record *Closure of the top
@@ -33,9 +34,7 @@ misses. Every figure below names the run it comes from:
 * P12, the routed top of P11 after a fourth routed ECO round (same record,
   section Fourth routed ECO round). The round split the 12 long nets left
   over the slew limit, each driven from more than 50 um away from its
-  loads, with 22 buffers. P12 is the current top. The top's GDS, netlist,
-  parasitics and Liberty views are written from P12, and its LEF is byte
-  for byte the one of P8.
+  loads, with 22 buffers.
 * P12-S, the top's whole sign-off run on P12 (recorded). It ended
   ``SIGNOFF OPEN fbf_top (not signed off): 29 passed; open: electrical``.
   Setup and hold are met at every corner in both modes, one pin is over
@@ -45,10 +44,18 @@ misses. Every figure below names the run it comes from:
 * P13-S, the top's sign-off run on P13, stopped after its timing checks.
   It missed setup by 611.6 ps at SS on 51 of 22,188 endpoints, so P13 was
   not kept and the flow returned to P12.
+* P15, the routed top of P12 after a fifth routed ECO round (same record,
+  section Fifth routed ECO round). The round gave the last net over the
+  slew limit a stronger driver (INVx1 to INVx3) and moved the one top
+  register that took ``core_clk`` earliest to a later leaf of the tree.
+  P15 is the current top. The top's GDS, netlist, parasitics and Liberty
+  views are written from P15, and its LEF is byte for byte the one of P8.
+* P15-S, the top's whole sign-off run on P15 (recorded). It ended
+  ``SIGNOFF PASS fbf_top: 30 passed``.
 
 The project's own checks ``make flat-timing``, ``make scan-shift`` and
-``make targets`` ran on the final netlists of P12, the flat timing with the
-parasitics of the tile's recorded sign-off run and of P12-S.
+``make targets`` ran on the final netlists of P15, the flat timing with the
+parasitics of the tile's recorded sign-off run and of P15-S.
 
 Hand-off views
 --------------
@@ -107,13 +114,15 @@ Liberty files of both levels into ``views/``, where they are committed, and
 sign-off requires them to equal a fresh hand-off (``[[rebuilt]]``). Each of
 these files names its generator in its first line. The committed views of
 the tile are those of P8. The top's SS and FF Liberty files are those of
-P12, and its LEF from P12 is byte for byte the one of P8. Every committed
-file equals its hand-off byte for byte (P8 for the tile, P12 for the top).
+P15, and its LEF from P15 is byte for byte the one of P8. Every committed
+file equals its hand-off byte for byte (P8 for the tile, P15 for the top).
+The top's Liberty files of P15 differ from P12's by at most 0.031 in any
+figure.
 
 On P8 (both levels) the hand-off's LEF and Liberty files are byte for byte
 the flow's own views, its netlists are those of the final stage, and its
 parasitics differ from the final stage's only in the date of the SPEF
-header. The same holds on P12 for the top's LEF, its Liberty files at SS,
+header. The same holds on P15 for the top's LEF, its Liberty files at SS,
 TT and FF, its Verilog netlist and its three SPEF files.
 
 ``make readback`` reads ``views/fbf_top.lef`` and the SS and FF Liberty
@@ -124,7 +133,7 @@ and on any pin that is missing from the LEF or either Liberty file, has the
 wrong direction, does not touch the outline or has no timing arc.
 ``make readback-fails`` requires it to stop on a LEF without ``in_valid``
 and on a Liberty file cut short. The pin and port tables below are its
-output on the committed views of P12, which it read without a fault
+output on the committed views of P15, which it read without a fault
 (``READBACK PASS fbf_top views in views``). It found all 1,144 signal pins
 in the LEF and in both Liberty files, and their positions, the supplies,
 the obstructions and the orientations are the same as on the hand-off
@@ -283,7 +292,7 @@ points and 352 VSS points for sign-off.
 The workload of the testbench draws 241.4 mW at TT (P8-S, each tile counted
 at its own run's 11.9 mW, 190.3 mW for the sixteen), which is 345 mA on
 each rail at 0.70 V, or 5.4 mA per bump on average on either rail. Power at
-SS and FF was not measured. P12-S reads 241.5 mW at TT.
+SS and FF was not measured. P12-S and P15-S read 241.5 mW at TT.
 
 The specification allows the block 3% of static drop on each rail, from the
 bumps to the cells, and shares all of it between the levels: 2.5% for the
@@ -291,8 +300,8 @@ top and 0.5% for the tile. No part of the 3% is left to the chip, so the
 drop from the package to the bumps comes out of the chip's own budget. On
 P8 both levels meet their shares. P9-S reads 1.50% on VDD (10.5 mV at
 tile 15's terminal) and 1.56% on VSS (10.9 mV at tile 12's), within 0.01
-points of P8-S, so the table keeps the figures of P8-S. P11-S and P12-S
-read the same two figures.
+points of P8-S, so the table keeps the figures of P8-S. P11-S, P12-S and
+P15-S read the same two figures.
 
 .. list-table::
    :header-rows: 1
@@ -341,37 +350,37 @@ port.
      - FF (ps)
      - source
    * - the top's 8,983 registers
-     - 354.9 to 493.5
+     - 355.8 to 493.5
      - 252.2 to 361.1
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers behind ``in_data``
      - 355.8 to 447.2
      - 252.8 to 332.4
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers behind ``in_valid``, ``in_sob``, ``in_eob``
      - 367.8 to 447.0
      - 270.3 to 332.3
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers behind ``in_channel``
      - 368.9 to 445.1
      - 271.5 to 330.2
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers before ``out_valid``, ``out_data``
      - 376.0 to 476.4
      - 274.5 to 345.1
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers before ``scan_out``
      - 359.0 to 457.6
      - 254.8 to 333.3
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - first stage of the ``core_rst_n`` synchronizer
      - 382.0 to 435.3
      - 274.2 to 312.2
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - clock pins of the sixteen tiles
      - 220.2 to 308.2
      - 167.4 to 238.9
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - the tile's 3,892 registers, from the tile's clock pin
      - 128.8 to 185.3
      - 88.9 to 127.4
@@ -379,21 +388,27 @@ port.
    * - mean arrival, to which the port budgets refer
      - 428.0
      - 307.8
-     - sign-off, P12-S
+     - sign-off, P15-S
    * - latest tile flip-flop (limit 595 ps at SS)
      - 514.5
      - 378.6
-     - ``make flat-timing``, P12
+     - ``make flat-timing``, P15
    * - spread over the flip-flops of both levels (limit 100 ps)
-     - 102.3
+     - 99.0
      - 87.8
-     - ``make flat-timing``, P12
+     - ``make flat-timing``, P15
 
 The second ECO round changed the top's tree above the input port
 registers of one segment (16 leaf buffers and their 2 parents made
 smaller, P9). In P9-S the port registers lie within 37.3 ps of the mean at
 SS (limit 50 ps), 33.6 ps at TT and 32.3 ps at FF. In P12-S they lie
-within 38.5 ps at SS, 34.8 ps at TT and 33.5 ps at FF.
+within 38.5 ps at SS, 34.8 ps at TT and 33.5 ps at FF, and in P15-S within
+38.4 ps at SS, 34.7 ps at TT and 33.4 ps at FF. The fifth round moved
+``u_exchange.destination[651]_reg``, which the tree builder had hung on a
+net of the tree's second level, to a leaf net: it took ``core_clk`` at
+412.2 ps at SS in P12, 3.4 ps before any other register, and takes it at
+443.6 ps in P15, so the top's earliest register at SS is now a port
+register (415.5 ps, late arrival with the SDC's driver and 5% OCV).
 
 .. list-table::
    :header-rows: 1
@@ -405,19 +420,19 @@ within 38.5 ps at SS, 34.8 ps at TT and 33.5 ps at FF.
    * - the ring's 55 registers
      - 95.7 to 122.0
      - 79.7 to 101.7
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers behind ``ring_en``, ``ring_in``, ``scan_cfg_in``
      - 95.8 to 122.0
      - 79.8 to 101.7
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - registers before ``ring_out``, ``scan_cfg_out``
      - 95.8 to 111.7
      - 79.8 to 93.1
-     - ``make handoff``, P12
+     - ``make handoff``, P15
    * - mean arrival of ``cfg_clk``
      - 138.7
      - 102.4
-     - sign-off, P12-S
+     - sign-off, P15-S
 
 Port timing
 -----------
@@ -586,7 +601,8 @@ data. Clock to output is the arrival at the pin with 5 fF of load.
      - 304.0 to 308.1
      - 208.9 to 210.0
 
-All figures are in ps, from ``make readback`` on the views of P12. With the
+All figures are in ps, from ``make readback`` on the views of P15, whose
+lines equal those on the views of P12. With the
 edge at the block's ``core_clk`` pin as time 0, the channelizer's outputs
 must change after the largest hold time of its ports and before one period
 less the largest setup time. That is between 259.2 and 998.5 ps at SS and
@@ -696,8 +712,8 @@ cycle t, ``out_valid`` is high from cycle t + 19 to t + 274 and low in
 cycles t + 18 and t + 275, unless a reset intervenes. The testbench checks
 the exact cycle of the first output word on the RTL and on the synthesized
 and final netlists of both levels. The ``latency`` run passed in the gate
-simulation of the tile's sign-off on P8, of P8-S and of P12-S, which read
-19 cycles on P12's final netlist. The two polarization
+simulation of the tile's sign-off on P8, of P8-S, of P12-S and of P15-S,
+which read 19 cycles on P15's final netlist. The two polarization
 instances stay aligned when both receive their bursts in the same cycles,
 since each image follows its own ``in_eob`` and not the reset.
 
@@ -732,13 +748,13 @@ chain may return the complement of the bits shifted in.
      - inverted
 
 The lengths and polarities come from ``make scan-shift`` on the final
-netlists of P12, which also flushed a pattern through every chain. They are
+netlists of P15, which also flushed a pattern through every chain. They are
 the same as on the earlier layouts.
 
 In shift mode ``scan_en`` is 1, which also forces every clock gate open,
 ``in_valid`` and ``ring_en`` are 0, both resets are held high, and both
 clocks run at up to 100 MHz. The scan ports and ``ring_out`` carry the
-tester's 2 ns in and out. ``scan_en`` must settle 1,510.8 ps (SS, P12) before
+tester's 2 ns in and out. ``scan_en`` must settle 1,510.8 ps (SS, P15) before
 the next ``core_clk`` edge at the pin, so an at-speed capture needs it low
 more than one cycle ahead. No test patterns were generated, and capture was
 not timed as a mode of its own.
@@ -746,12 +762,15 @@ not timed as a mode of its own.
 Known misses
 ------------
 
-``fbf_top`` is not signed off. Its misses are the open items of
-``tb/pending``, with their figures from the latest run that measured them,
-and two faults of the views found by the read-back. Setup, which P9 missed
-on one path, and hold, which P8 missed, pass at every corner in both modes
-in P12-S. The ``core_clk`` port register spread, open on P8, passes in
-P12-S as well.
+Both levels are signed off (the tile in its recorded run on P8, the top in
+P15-S) and ``tb/pending`` is empty. Setup, which P9 missed on one path,
+hold, which P8 missed, the slew limit, which P12 missed on one pin, and
+the ``core_clk`` skew over both levels, which P12 missed by 2.3 ps in flat
+timing, pass on P15. The skew passes by 1.0 ps at SS (99.0 ps), so a
+chip-level change to the arrival at the block's clock pin does not move it,
+but a change inside the block's tree that makes a port register earlier or
+tile 9 later does. What stays are two faults of the views that the
+read-back found.
 
 .. list-table::
    :header-rows: 1
@@ -759,29 +778,14 @@ P12-S as well.
    * - item
      - figure
      - source
-   * - slew
-     - 1 pin over the 320 ps limit at SS, in func and shift (``_26884_/Y``, 334 ps), none at TT or FF
-     - sign-off, P12-S
-   * - flat timing
-     - ``core_clk`` spread over the flip-flops of both levels 102.3 ps at SS against 100 ps (``u_exchange.destination[651]`` at 412.2 ps to ``u_coarse.sample_q[53]`` of tile 9 at 514.5 ps), in func and shift. Setup and hold pass (+21.7 ps at SS, +1.5 ps at FF)
-     - ``make flat-timing``, P12
    * - clock tree path in the top's Liberty model
      - ``core_clk`` minimum 231.8 ps and maximum 293.5 ps at SS, 265.5 and 227.5 ps at FF, so the minimum lies above the maximum at FF
-     - ``make readback``, P12
+     - ``make readback``, P15
    * - LEF symmetry
      - no ``SYMMETRY`` statement, so only R0 is legal to tools that honour it
-     - ``make readback``, P12
+     - ``make readback``, P15
 
-The pin over the slew limit is the output of ``_26884_``, an INVx1 that
-drives ``sample_data[469]`` 107 um on M6 to a pin of tile 7. It read
-276 ps on the third round's extraction, and 334 ps once the fourth round
-had routed it again beside the buffers that it put on the net next to it.
-P13 split every long net near the limit to catch such nets, but its buffer
-chains ran back and forth between the channels (run record *Closure of
-the top by class*, section Fourth routed ECO round) and it missed setup, so
-the flow keeps P12.
-
-On P12 both of the model's figures at SS (231.8 and 293.5 ps) lie below the
+On P15 both of the model's figures at SS (231.8 and 293.5 ps) lie below the
 arrival at every port register (355.8 to 476.4 ps), and at FF the minimum
 lies above the maximum. The cause of the model's figures has not been
 traced. The port arcs come from the real arrivals and are not affected.
@@ -789,10 +793,10 @@ The model's ``cfg_clk`` insertion (100.7 to 116.2 ps at SS, 83.9 to
 96.9 ps at FF) lies within the arrivals at the ring's registers.
 
 What was run for these notes: ``make handoff`` on the final databases of the
-tile (P8) and the top (P12), ``make readback`` on the committed views of
-P12, the tile's recorded sign-off run, P8-S, P9-S, P11-S, P12-S and
-P13-S, and ``make flat-timing``, ``make targets`` and ``make scan-shift``
-on P12.
-``make readback-fails`` was not run on the views of P8, P9 or P12. No
-chip-level placement, flat chip timing, chip LVS or drop analysis with the
-chip's package was run.
+tile (P8) and the top (P15), ``make readback`` and ``make readback-fails`` on
+the committed views of P15 (the latter stopped on a LEF without ``in_valid``
+and on a Liberty file cut short, as it must), the tile's recorded sign-off
+run, P8-S, P9-S, P11-S, P12-S, P13-S and P15-S, and ``make flat-timing``,
+``make targets`` and ``make scan-shift`` on P15. ``make readback-fails`` was
+not run on the views of P8, P9 or P12. No chip-level placement, flat chip
+timing, chip LVS or drop analysis with the chip's package was run.

@@ -371,3 +371,51 @@ pass. The spread over both levels misses at SS by 2.3 ps: the earliest
 port register is where it was on run P9, and tile 9's latest flip-flop came
 2.6 ps later. The rounds do not route clock nets again, and the cause of
 that change was not traced.
+
+Run P15
+-------
+
+The own checks ran on run P15, the top after its fifth routed ECO round
+(``make flat-timing`` on the parasitics of the top's sign-off run P15-S on
+the files of 00ec403 and of the tile's recorded run of P8, 3 threads a run
+on CPUs 12 to 14, beside a clean-checkout build; ``make scan-shift``,
+``make four-state`` and ``make targets`` on P15's final netlists and
+databases)::
+
+    FLAT TIMING PASS spread core_clk SS: 99.0 ps over 71255 flip-flops of both levels (at most 100), from u_input_stage.port_data[88]_reg/CLK at 415.5 ps to g_tile[9].u_tile/u_coarse.sample_q[53]_reg/CLK at 514.5 ps
+    FLAT TIMING PASS func SS
+    FLAT TIMING PASS func FF
+    FLAT TIMING PASS shift SS
+    FLAT TIMING PASS shift FF
+    SCAN SHIFT PASS fbf_top: every chain at stage final
+    FOUR STATE PASS synth
+    TARGETS PASS: 14 targets
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make flat-timing``
+     - result
+   * - func SS
+     - setup +21.7 ps, hold +21.3 ps, insertion 514.5 ps, spread 99.0 ps
+   * - func FF
+     - setup +279.2 ps, hold +1.5 ps, insertion 378.6 ps, spread 87.8 ps
+   * - shift
+     - setup +473.4 ps at SS and +625.6 ps at FF, hold +21.3 ps at SS and
+       +1.5 ps at FF, spread 99.0 ps at SS and 87.8 ps at FF
+   * - ``make scan-shift``
+     - pass: every chain of both levels shifts exactly its length (973
+       flip-flops in each tile chain; 4,453 or 4,454 in chains 0 to 15 of
+       the top, 55 in chain 16)
+   * - ``make four-state``
+     - pass on the RTL and the synthesized netlists
+   * - ``make targets``
+     - 14 of 14 pass (IR drop 1.66% VDD and 1.70% VSS summed over both
+       levels, register fanout at most 18 at either level, latency 19 under
+       gate simulation on all four netlists, tile utilization 58.5%)
+
+The skew over both levels passes by 1.0 ps. Its earliest register is now
+a port register of the input stage, whose arrival the second ECO round set
+for the port budgets, and its latest is tile 9's ``sample_q[53]``, as on
+P12. The bad-input runs (``make own-checks`` with its ``*-fails`` targets)
+were not repeated on P15.

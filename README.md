@@ -8,53 +8,54 @@ hardened tiles (`fbf_tile`) under a top (`fbf_top`) that distributes the
 samples, exchanges the sub-beams all-to-all, drains the image and holds the
 configuration ring.
 
-<img src="runs/fbf_top_route.png" width="420" alt="fbf_top routed, run P12">
+<img src="runs/fbf_top_route.png" width="420" alt="fbf_top routed, run P15">
 
 ## Status
 
 Figures below come from the runs named: the tile of run P8 (files of
-commit 2869350), the top of run P12 (run P9's routed top through a third
-and a fourth routed ECO round; sign-off P12-S on the files of commit
-c55b0c7). `runs/runs.rst` lists every run and `runs/top_closure.rst`
-records the closure of the top.
+commit 2869350), the top of run P15 (run P9's routed top through the
+third, fourth and fifth routed ECO rounds; sign-off P15-S on the files of
+commit 00ec403). `runs/runs.rst` lists every run and
+`runs/top_closure.rst` records the closure of the top.
 
 - **fbf_tile is signed off.** `signoff run signoff/fbf_tile.toml --record`
   gave `SIGNOFF PASS` with 28 checks passed, at the 58% outline (88.56 um
   die, 86.4 um core), and `signoff run signoff/fbf_tile.toml --release` on
   the same files (commit 1d541e4) gave `SIGNOFF PASS fbf_tile: 29 passed`.
-  A tile rebuilt from a clean clone of commit cb8bc5d at 12 threads gave
-  the same figures in its own `--record` run (`SIGNOFF PASS fbf_tile: 28
-  passed`).
-- **fbf_top is not signed off.** `signoff run signoff/fbf_top.toml
-  --record` on run P12 (files of commit c55b0c7) gave `SIGNOFF OPEN fbf_top
-  (not signed off): 29 passed; open: electrical`. Setup and hold are met at
-  every corner (+75.6 ps at SS, +8.1 ps hold at FF). One pin is over the
-  slew limit at SS (`_26884_/Y`, 334 ps against 320), on a net that the
-  fourth ECO round routed again beside its new buffers; it is in
-  `tb/pending` with its cause.
-- The own checks on run P12: `make flat-timing` meets setup and hold over
-  both levels (hold +1.5 ps at FF, where run P9 missed by 2.7 ps) and misses
-  the core_clk spread over both levels at SS, 102.3 ps against 100
-  (87.8 ps at FF). `make scan-shift` and `make targets` (14 of 14) pass on
-  P12, and `make four-state` passes on the RTL and synthesized netlists.
-- `make signoff` has not run in one piece on a clean checkout of the final
-  commit, and no release has been made: the top is not signed off. A clean
-  clone of commit cb8bc5d, started with `make signoff
-  SIGNOFF_FLAGS=--record`, rebuilt the top's databases through the second
-  ECO round's repair stage (`grt.odb`, `route.odb`, `eco.odb`,
-  `eco2_place.odb`) byte for byte equal to the working build's at 12
-  threads; it was still routing when these figures were taken.
+  A tile rebuilt from a clean clone of commit 00ec403 at 12 threads gave
+  `SIGNOFF PASS fbf_tile: 29 passed` with `--release`, with the same
+  figures.
+- **fbf_top is signed off.** `signoff run signoff/fbf_top.toml --record`
+  on run P15 (files of commit 00ec403) gave `SIGNOFF PASS fbf_top: 30
+  passed`. Setup +76.1 ps at SS, hold +8.1 ps at FF, no pin over the slew,
+  capacitance or fanout limits, IR drop 1.50% VDD and 1.56% VSS, DRC and
+  LVS clean. `tb/pending` is empty.
+- The own checks on run P15: `make flat-timing` on the parasitics of P15-S
+  and of the tile's recorded run passes in both modes at SS and FF (setup
+  +21.7 ps at SS, hold +1.5 ps at FF, core_clk skew over both levels
+  99.0 ps at SS and 87.8 ps at FF against 100).
+  `make scan-shift` (17 chains of the top, 4 of the tile), `make
+  four-state` (RTL and synthesized netlists) and `make targets` (14 of 14)
+  pass on P15.
+- `make signoff` on a clean checkout has not yet run in one piece on the
+  final commit. A clean clone of commit 00ec403 runs `make signoff
+  SIGNOFF_FLAGS=--release` (12 threads): its tile gave `SIGNOFF PASS
+  fbf_tile: 29 passed` under `--release` with the recorded figures, and its
+  top databases through the third ECO round's repair stage
+  (`eco3_place.odb`) equal the working build's byte for byte. The top was
+  still in its ECO rounds when these figures were taken. No release has
+  been made yet.
 
-| target | limit | fbf_tile (run P8) | fbf_top (run P12) | source |
+| target | limit | fbf_tile (run P8) | fbf_top (run P15) | source |
 |---|---|---|---|---|
-| core_clk setup slack, SS | 1.0 ns, >= 0 | +21.7 ps | +75.6 ps | sign-off runs |
-| hold slack | >= 0 | +4.9 ps (FF) | +8.1 ps (FF), +18.3 ps (TT); flat +1.5 ps at FF | sign-off runs; flat timing |
+| core_clk setup slack, SS | 1.0 ns, >= 0 | +21.7 ps | +76.1 ps | sign-off runs |
+| hold slack | >= 0 | +4.9 ps (FF) | +8.1 ps (FF), +17.0 ps (TT); flat +1.5 ps at FF | sign-off runs; flat timing |
 | latency, sample to accumulator | 21 cycles, frozen at 19 | 19 on RTL, synthesized and routed netlists | 19 on RTL, synthesized and routed netlists | bench `latency` run; gate simulation in each sign-off run |
 | throughput | 128 beams a cycle | 128 | 128 | bench `workload` run |
 | clock insertion, port to tile flip-flop | 595 ps | 186.1 ps from the tile pin | 514.5 ps at SS | tile sign-off; flat timing |
-| skew | 100 ps | 32.9 ps | 102.3 ps over both levels at SS (miss), 87.8 ps at FF; port registers 38.5 ps from the mean at SS (limit 50) | tile sign-off; flat timing; top sign-off |
+| skew | 100 ps | 32.9 ps | 99.0 ps over both levels at SS, 87.8 ps at FF; port registers 38.4 ps from the mean at SS (limit 50) | tile sign-off; flat timing; top sign-off |
 | static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.16% | 1.50% VDD, 1.56% VSS; 1.66% and 1.70% summed with the tile | sign-off runs; `make targets` |
-| fanout, slew, capacitance | 24 sinks, Liberty limits | met | fanout and capacitance met, 1 pin over slew at SS (open) | sign-off electrical |
+| fanout, slew, capacitance | 24 sinks, Liberty limits | met | met | sign-off electrical |
 | tile utilization | 58% +/- 2%, square | 58.5%, 88.56 um square | | tile sign-off; `make targets` |
 | die area | tile 7,600 to 8,140 um2, top at most 182,300 um2 | 7,842.9 um2 | 176,642 um2 (420.288 um square) | sign-off goals |
 | cells | tile 56,000, top 34,000 | 26,628 | 23,254 | synthesis of the frozen RTL |
@@ -62,7 +63,7 @@ records the closure of the top.
 
 RTL freeze is declared with the RTL of commit 07d4157. Hand-off views of
 both levels are in `views/` (LEF, Liberty at SS and FF, written by
-`make handoff`: the tile's from run P8, the top's from run P12), and each
+`make handoff`: the tile's from run P8, the top's from run P15), and each
 level's sign-off compares them with the views just built;
 `doc/integration.rst` gives the block's integration notes and
 `runs/register_copies.rst` the register copies.
