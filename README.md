@@ -37,14 +37,15 @@ commit 00ec403). `runs/runs.rst` lists every run and
   `make scan-shift` (17 chains of the top, 4 of the tile), `make
   four-state` (RTL and synthesized netlists) and `make targets` (14 of 14)
   pass on P15.
-- `make signoff` on a clean checkout has not yet run in one piece on the
-  final commit. A clean clone of commit 00ec403 runs `make signoff
+- `make signoff` on a clean checkout has not yet finished in one piece.
+  A clean clone of commit 00ec403 runs `make signoff
   SIGNOFF_FLAGS=--release` (12 threads): its tile gave `SIGNOFF PASS
   fbf_tile: 29 passed` under `--release` with the recorded figures, and its
-  top databases through the third ECO round's repair stage
-  (`eco3_place.odb`) equal the working build's byte for byte. The top was
+  top databases through the fifth ECO round's repair stage
+  (`eco5_place.odb`) equal the working build's byte for byte. The top was
   still in its ECO rounds when these figures were taken. No release has
-  been made yet.
+  been made yet. The commits after 00ec403 change only documents and
+  records.
 
 | target | limit | fbf_tile (run P8) | fbf_top (run P15) | source |
 |---|---|---|---|---|
@@ -108,7 +109,7 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 It runs the model's self-check, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile through global
 placement with the floorplan and constraint checks, and `signoff run
---early` on the placed tile and the synthesized top. It took 18.0 minutes
-on 5 cores (CPUs 10 to 14, beside a development run on the others) from a
-clean clone of commit d5a3b3c: 7 passed, 0 failed. Later commits change
-only documents.
+--early` on the placed tile and the synthesized top. It took 19.1 minutes
+on 3 cores (CPUs 12 to 14, beside a clean-checkout `make signoff` on the
+others) from a clean clone of commit d31f1eb: 7 passed, 0 failed. Later
+commits change only documents and records.
