@@ -10,8 +10,10 @@ the burst rules and the ports are specified in the Iapetus-FBF specification
 and in Interfaces.
 
 Both levels are signed off: the tile on P8 and the top on P15 (below).
-The findings of the views' read-back are listed under Known misses. Every
-figure below names the run it comes from:
+Release 1.0 is commit 00ec403, whose ``make signoff --release`` from a
+clean checkout gave ``SIGNOFF PASS`` at both levels (run record *Release
+1.0*). The findings of the views' read-back are listed under Known misses.
+Every figure below names the run it comes from:
 
 * P8, the tile at its 58% outline (88.56 um die, 86.4 um core) and the top
   built on it (420.288 um die), both from the run record *Closure of the top

@@ -349,6 +349,16 @@ and DRC are given only where the stage produces them.
      - pass (370 windows)
      - 6,095.1
      - `top closure <top_closure.rst>`_
+   * - R1.0
+     - fbf_tile, fbf_top
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 00ec403, in one piece: SIGNOFF PASS at both levels (29 and 31 passed), every own check passed
+     - +21.7 (tile), +76.1 (top)
+     -
+     - +4.9 (tile, FF), +8.1 (top, FF)
+     -
+     - pass
+     - 4,331.5 (tile), 6,095.1 (top)
+     - `release 1.0 <release_1_0.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

@@ -15,37 +15,36 @@ configuration ring.
 Figures below come from the runs named: the tile of run P8 (files of
 commit 2869350), the top of run P15 (run P9's routed top through the
 third, fourth and fifth routed ECO rounds; sign-off P15-S on the files of
-commit 00ec403). `runs/runs.rst` lists every run and
-`runs/top_closure.rst` records the closure of the top.
+commit 00ec403), and the release run of commit 00ec403. `runs/runs.rst`
+lists every run and `runs/top_closure.rst` records the closure of the
+top.
 
-- **fbf_tile is signed off.** `signoff run signoff/fbf_tile.toml --record`
-  gave `SIGNOFF PASS` with 28 checks passed, at the 58% outline (88.56 um
-  die, 86.4 um core), and `signoff run signoff/fbf_tile.toml --release` on
-  the same files (commit 1d541e4) gave `SIGNOFF PASS fbf_tile: 29 passed`.
-  A tile rebuilt from a clean clone of commit 00ec403 at 12 threads gave
-  `SIGNOFF PASS fbf_tile: 29 passed` with `--release`, with the same
-  figures.
-- **fbf_top is signed off.** `signoff run signoff/fbf_top.toml --record`
-  on run P15 (files of commit 00ec403) gave `SIGNOFF PASS fbf_top: 30
-  passed`. Setup +76.1 ps at SS, hold +8.1 ps at FF, no pin over the slew,
-  capacitance or fanout limits, IR drop 1.50% VDD and 1.56% VSS, DRC and
-  LVS clean. `tb/pending` is empty.
-- The own checks on run P15: `make flat-timing` on the parasitics of P15-S
-  and of the tile's recorded run passes in both modes at SS and FF (setup
-  +21.7 ps at SS, hold +1.5 ps at FF, core_clk skew over both levels
-  99.0 ps at SS and 87.8 ps at FF against 100).
-  `make scan-shift` (17 chains of the top, 4 of the tile), `make
-  four-state` (RTL and synthesized netlists) and `make targets` (14 of 14)
-  pass on P15.
-- `make signoff` on a clean checkout has not yet finished in one piece.
-  A clean clone of commit 00ec403 runs `make signoff
-  SIGNOFF_FLAGS=--release` (12 threads): its tile gave `SIGNOFF PASS
-  fbf_tile: 29 passed` under `--release` with the recorded figures, and its
-  top databases through the fifth ECO round's repair stage
-  (`eco5_place.odb`) equal the working build's byte for byte. The top was
-  still in its ECO rounds when these figures were taken. No release has
-  been made yet. The commits after 00ec403 change only documents and
+- **Release 1.0 is commit 00ec403, and both levels are signed off.** A
+  clean clone of that commit ran `make signoff SIGNOFF_FLAGS=--release` in
+  one piece (3 h 53 min on 12 threads): `SIGNOFF PASS fbf_tile: 29
+  passed` and `SIGNOFF PASS fbf_top: 31 passed`, and every own check
+  passed (flat timing in both modes at SS and FF, scan shift, four-state,
+  14 of 14 targets). `runs/release_1_0.rst` gives its verdicts, own-check
+  lines and times. The commits after 00ec403 change only documents and
   records.
+- fbf_tile: `signoff run signoff/fbf_tile.toml --record` on run P8 gave
+  `SIGNOFF PASS` at the 58% outline (88.56 um die, 86.4 um core), with
+  setup +21.7 ps at SS and hold +4.9 ps at FF; the release run rebuilt it
+  with the same figures.
+- fbf_top: `signoff run signoff/fbf_top.toml --record` on run P15 (files of
+  commit 00ec403, P15-S) gave `SIGNOFF PASS fbf_top: 30 passed`: setup
+  +76.1 ps at SS, hold +8.1 ps at FF, no pin over the slew, capacitance or
+  fanout limits, IR drop 1.50% VDD and 1.56% VSS, DRC and LVS clean. The
+  release run's figures equal P15-S's. `tb/pending` is empty.
+- The own checks on run P15: `make flat-timing` on the parasitics of the
+  sign-off runs passes in both modes at SS and FF (setup +21.7 ps at SS,
+  hold +1.5 ps at FF, core_clk skew over both levels 99.0 ps at SS and
+  87.8 ps at FF against 100, so 1.0 ps inside the limit). `make
+  scan-shift` (17 chains of the top, 4 of the tile), `make four-state`
+  (RTL and synthesized netlists) and `make targets` (14 of 14) pass.
+- The release build's databases equal the working build's byte for byte
+  through the top's `final.odb`, and its hand-off LEF and Liberty files
+  equal the committed views.
 
 | target | limit | fbf_tile (run P8) | fbf_top (run P15) | source |
 |---|---|---|---|---|
@@ -68,6 +67,19 @@ both levels are in `views/` (LEF, Liberty at SS and FF, written by
 level's sign-off compares them with the views just built;
 `doc/integration.rst` gives the block's integration notes and
 `runs/register_copies.rst` the register copies.
+
+## Release 1.0
+
+Release 1.0 is commit 00ec403. `make signoff SIGNOFF_FLAGS=--release` on
+a clean clone of it built both levels to GDS, hand-off views and sign-off,
+and ran the own checks, in 13,987 s; both levels gave `SIGNOFF PASS` and
+every own check passed. Its deliverables are built by make from that
+commit: `build/handoff/fbf_tile` and `build/handoff/fbf_top` (GDS, LEF,
+Liberty at SS, TT and FF, netlists with and without supplies, SPEF at each
+corner, the SDC of each mode); the LEF and the SS and FF Liberty files of
+both levels are committed in `views/`. The release record is
+`runs/release_1_0.rst`, and the integration notes are
+`doc/integration.rst`.
 
 ## Layout of the repository
 
