@@ -55,7 +55,7 @@ top.
 | clock insertion, port to tile flip-flop | 595 ps | 186.1 ps from the tile pin | 514.5 ps at SS | tile sign-off; flat timing |
 | skew | 100 ps | 32.9 ps | 99.0 ps over both levels at SS, 87.8 ps at FF; port registers 38.4 ps from the mean at SS (limit 50) | tile sign-off; flat timing; top sign-off |
 | static IR drop | 3% per rail (tile 0.5%, top 2.5%) | 0.16% | 1.50% VDD, 1.56% VSS; 1.66% and 1.70% summed with the tile | sign-off runs; `make targets` |
-| fanout, slew, capacitance | 24 sinks, Liberty limits | met | met | sign-off electrical |
+| fanout, slew, capacitance | 24 sinks, Liberty limits | met; largest register fanout 18 | met; largest register fanout 18 | sign-off electrical; `make targets` on the routed databases (P8, P15) |
 | tile utilization | 58% +/- 2%, square | 58.5%, 88.56 um square | | tile sign-off; `make targets` |
 | die area | tile 7,600 to 8,140 um2, top at most 182,300 um2 | 7,842.9 um2 | 176,642 um2 (420.288 um square) | sign-off goals |
 | cells | tile 56,000, top 34,000 | 26,628 | 23,254 | synthesis of the frozen RTL |
