@@ -110,9 +110,17 @@ tile: fbf_tile-gds fbf_tile-views
 
 # FBF_TOP
 # TOP_FLOW=1.1 selects the planned flow of doc/plan.rst (flow/fbf_top/plan.tcl), built in TOP_BUILD beside the tile
-# of BUILD.
+# of BUILD. TOP_ECO selects the routed ECO rounds: plan (the default) runs the planned flow's two rounds, with the
+# clock centred on the routed extraction, after release 1.0's placement, tree and routes; 1.0 runs release 1.0's five
+# rounds. TOP_FLOW=1.1 takes the planned rounds in any case. The planned rounds, the final stage and the views read
+# plan.tcl (TOP_ECO=plan in their environment).
 TOP_FLOW ?= 1.0
 export TOP_FLOW
+TOP_ECO ?= plan
+ifeq ($(TOP_FLOW),1.1)
+override TOP_ECO := plan
+endif
+TOP_ECO_ENV := $(if $(filter plan,$(TOP_ECO)),TOP_ECO=plan)
 TOP_BUILD ?= $(BUILD)
 TOP := $(TOP_BUILD)/fbf_top
 TOP_RTL ?= $(call rtl_files,fbf_top)
@@ -151,30 +159,33 @@ $(TOP)/route.spef: $(TOP)/route.odb $(TOP_COMMON) flow/lib/route_extract.tcl
 
 ifeq ($(TOP_FLOW),1.1)
 # PLANNED FLOW
-# The long-net rule from the platform before placement, and at most two routed ECO rounds, each on the extraction of
-# the routes before it
+# The long-net rule from the platform before placement
 $(TOP)/long_net_rule.txt: flow/lib/long_net_rule.tcl $(TOP_COMMON) flow/fbf_top/plan.tcl $(TOP_SDC) $(LIBERTY_DIR)/.expanded
 	mkdir -p $(TOP)/logs
 	$(TOP_ENV) $(OPENROAD) flow/lib/long_net_rule.tcl 2>&1 | tee $(TOP)/logs/5_long_net_rule.log
 
 $(TOP)/place.odb: $(TOP)/long_net_rule.txt flow/fbf_top/plan.tcl
+endif
 
+ifeq ($(TOP_ECO),plan)
+# PLANNED ROUTED ECO ROUNDS
+# At most two, each on the extraction of the routes before it
 $(TOP)/eco1_place.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/fbf_top/plan.tcl flow/lib/route_eco_plan.tcl \
   flow/lib/eco_procs.tcl flow/lib/port_spread.tcl $(TOP_SDC)
-	$(TOP_ENV) ECO_ROUND=1 $(OPENROAD) flow/lib/route_eco_plan.tcl 2>&1 | tee $(TOP)/logs/9_eco1_place.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=1 $(OPENROAD) flow/lib/route_eco_plan.tcl 2>&1 | tee $(TOP)/logs/9_eco1_place.log
 
 $(TOP)/eco1.odb: $(TOP)/eco1_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
-	$(TOP_ENV) ECO_ROUND=1 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco1_route.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=1 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco1_route.log
 
 $(TOP)/eco1.spef: $(TOP)/eco1.odb $(TOP_COMMON) flow/lib/route_extract.tcl
-	$(TOP_ENV) EXTRACT_STAGE=eco1 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco1.log
+	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco1 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco1.log
 
 $(TOP)/eco2_place.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef $(TOP_COMMON) flow/fbf_top/plan.tcl flow/lib/route_eco_plan.tcl \
   flow/lib/eco_procs.tcl flow/lib/port_spread.tcl $(TOP_SDC)
-	$(TOP_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco_plan.tcl 2>&1 | tee $(TOP)/logs/9_eco2_place.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco_plan.tcl 2>&1 | tee $(TOP)/logs/9_eco2_place.log
 
 $(TOP)/eco2.odb: $(TOP)/eco2_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
-	$(TOP_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco2_route.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco2_route.log
 
 TOP_LAST_ECO := eco2
 else
@@ -230,7 +241,7 @@ TOP_LAST_ECO := eco5
 endif
 
 $(TOP)/final.odb: $(TOP)/$(TOP_LAST_ECO).odb $(TOP_COMMON) flow/lib/final.tcl $(TOP_SDC)
-	$(TOP_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/10_final.log
+	$(TOP_ENV) $(TOP_ECO_ENV) $(OPENROAD) flow/lib/final.tcl 2>&1 | tee $(TOP)/logs/10_final.log
 
 $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
 	DESIGN=fbf_top OUT_DIR=$(TOP) LEF_FILES="$(PLATFORM_LEFS) $(TILE_VIEWS)/fbf_tile.lef" \
@@ -239,7 +250,7 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TILE)/final.gds flow/lib/stream.py
 $(TOP)/views/.written: $(TOP)/final.odb $(TOP_COMMON) flow/lib/abstract.tcl
 	mkdir -p $(TOP)/views
 	for corner in SS TT FF; do \
-	  $(TOP_ENV) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
+	  $(TOP_ENV) $(TOP_ECO_ENV) VIEW_STAGE=final CORNER=$$corner $(OPENROAD) flow/lib/abstract.tcl 2>&1 \
 	    | tee $(TOP)/logs/12_views_$$corner.log || exit 1; \
 	done
 	for kind in v spef sdc; do cp $(TOP)/final.$$kind $(TOP)/views/fbf_top.$$kind; done

@@ -932,6 +932,19 @@ cells beside them. The first round centres the clock first, and the second
 balances the port registers on the first round's extraction, within 38 ps
 of the clock's mean, 12 ps inside sign-off's 50 ps.
 
+Main's default top flow takes these rounds after release 1.0's placement,
+tree and routes (``TOP_ECO=plan``, the Makefile's default; ``TOP_ECO=1.0``
+takes release 1.0's five rounds). There the first global route leaves
+overflow at the central crossing, and the tree is balanced twice on the
+global route, which the detailed route then moves, so the segments come to
+the routed rounds tens of picoseconds from the tile flip-flops. The
+centring puts them back in the middle, and the paths from the tiles into
+the top's registers then need more hold buffers than on P18: hold repair
+may add buffers up to 5% of the instances (``eco_hold_buffer_percent``).
+The incremental route of a round's changed nets accepts congestion after
+five passes (``eco_route_incremental_options``), since the overflow at the
+crossing is not theirs, and the detailed router clears the residue.
+
 Flat timing reads hold into a tile worse than the top does through the
 tile's Liberty model, because it puts the derates on the tile's own clock
 and data paths, which the model carries without them. The rounds repair

@@ -44,6 +44,16 @@ set global_route_repair_timing 0
 # Two rounds at most, each on the extraction of the routes before it: the first centres the clock segments on the
 # tile flip-flops and both repair slew, capacitance, hold and setup.
 set final_stage eco2
+# Hold repair may add buffers up to this share of the instances. Centring moves the top's segments to the middle of
+# the tile flip-flops, so paths from the tiles into the top's registers lose hold: on release 1.0's placement and
+# routes with the changed ring, the first round found 1,079 endpoints below the margin at FF (worst -19.0 ps) and
+# stopped at 2% (1,100 buffers) with the total still at -157.5 ps, where P18 had needed 634.
+set eco_hold_buffer_percent 5
+# The incremental route of a round's changed nets runs beside the overflow that the first global route left at the
+# central crossing (261 units on release 1.0's placement with the changed ring), which those nets cannot remove. It
+# accepts congestion after a few passes, as the incremental route after the global-route repair does, and leaves the
+# residue to the detailed router, which cleared it on the same routes (0 violations).
+set eco_route_incremental_options {-allow_congestion -congestion_iterations 5}
 
 # A figure of the functional constraints, by the pattern of its line
 proc sdc_figure {pattern} {

@@ -184,6 +184,9 @@ set eco5_clock_floor 415.0
 set eco5_clock_distance 20.0
 
 # PLANNED FLOW
-if {[info exists ::env(TOP_FLOW)] && $::env(TOP_FLOW) eq "1.1"} {
+# The whole planned flow (TOP_FLOW=1.1), or its routed ECO rounds, final stage and views after release 1.0's routes
+# (TOP_ECO=plan, which the Makefile sets for those stages only)
+if {([info exists ::env(TOP_FLOW)] && $::env(TOP_FLOW) eq "1.1") ||
+    ([info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "plan")} {
   source flow/fbf_top/plan.tcl
 }

@@ -64,7 +64,7 @@ puts $summary [format "hold repaired with %.1f ps of uncertainty at %d tile cloc
 set_clock_uncertainty -hold $hold_uncertainty $tile_clock_pins
 set_dont_use $dont_use_cells
 repair_design -slew_margin $eco2_slew_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent
 repair_timing -setup -repair_tns 100
 report_port_spread $port_spread_clock $port_pins $summary "after repair"
 foreach corner $corners {
@@ -79,7 +79,7 @@ foreach corner $corners {
 legalize_changed_cells $locked 1
 set changed [destroy_changed_wires $signatures]
 puts "route $tag: $changed nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt {*}$eco_route_incremental_options
 set neighbours [destroy_neighbour_wires $masters]
 puts "route $tag: $neighbours nets on cells beside new or resized ones routed again"
 puts $summary "nets to route again: $changed changed, $neighbours on cells beside new or resized ones"
