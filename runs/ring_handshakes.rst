@@ -7,9 +7,9 @@ core reset no longer stops the status transfer, and the core drops its
 status request while the ring side is in reset. The ring sits in the top
 only, so the tile's layout stands and the top needs a new layout. This
 record covers the function runs of the change, the tile's sign-off at this
-commit and run P19, the first layout of the changed top. P19 did not reach
-a routed database that passes, so the top that is signed off and handed
-off in ``views/`` is still release 1.0's P15, built from the ring of
+commit and runs P19 to P22, the layouts of the changed top so far. None of
+them has reached a final database yet, so the top that is signed off and
+handed off in ``views/`` is still release 1.0's P15, built from the ring of
 before the change.
 
 Function
@@ -232,14 +232,101 @@ Its global route went into congestion iterations again (7 after ten
 minutes) and was stopped there. A blockage of the crossings has to last
 through placement and leave room for the trunk buffers that stand there.
 
+Top, runs P21 and P22
+---------------------
+
+P21 is release 1.0's top flow (``make top``, ``TOP_FLOW=1.0``, 10 threads,
+files of commit 4a2ee96) from synthesis on the changed RTL, in a folder of
+its own. Its synthesis, scan, floorplan and global placement databases equal
+P19's byte for byte (same MD5 sums), so the global placement that piles
+cells at the channel crossings is that of the changed netlist in both flows.
+Release 1.0's flow differs from the planned one after it: no long-net rule
+at placement, no repair on the global route, and two rounds that balance
+the tree on the global route, each followed by a whole global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (P21)
+     - result
+     - wall clock
+   * - synthesis to the tree
+     - 38,793 cells, 5,672.0 um2, setup +17.2 ps and hold +7.9 ps on placement estimates
+     - 6 min
+   * - global route, first pass
+     - 492 units of overflow (481 on M6)
+     - 23.0 min
+   * - balance round 1 and global route
+     - 324 units of overflow
+     - 17.9 min
+   * - balance round 2 and global route
+     - 261 units of overflow; segment means -61.8 to +43.0 ps of the tile flip-flops (479.5 ps); 765 pins over a limit
+     - 17.2 min
+   * - detailed route (10 threads)
+     - 0 violations
+     - 22.0 min
+
+In the top rebuilt from the frozen RTL, whose layout led to release 1.0,
+the segment means after one such round lay from -11.4 to +28.1 ps (run
+record *Top rebuild from the frozen RTL*). Each whole global route
+moves the detoured trunk again, so the balance on the global route does not
+converge here.
+
+**P22**, release 1.0's five routed rounds on P21's routes (same folder),
+stopped in the second. Round 1 routed the whole top globally again (20
+congestion passes), repaired 368 slew violations (210 buffers, 113 cells
+resized) and 1,693 hold endpoints with 4,369 buffers. Round 2, on round 1's
+extraction, found 1,690 hold endpoints again (worst -43.8 ps, total
+-11,877.9 ps) and stopped at the buffer limit (RSZ-0060 after 1,188
+buffers). Release 1.0's rounds do not move the clock on routed parasitics,
+so every reroute leaves hold where the trunk put it.
+
+**P21, planned rounds.** The planned flow's two routed rounds, which centre
+the clock on the routed extraction, were then run on copies of P21's routed
+database (commit ac93a66 makes them main's default after release 1.0's
+routes, ``TOP_ECO=plan``). The first round's centring read the tile pin
+pairs from 293.5 to 362.2 ps and the tile flip-flops from 507.3 to 567.3 ps
+at SS, added 1 to 4 delay buffers to each segment and 0 to 3 to each pair,
+and predicted a spread of 60.0 ps::
+
+    clock centring: tile pin pairs 293.5 to 362.2 ps
+    clock centring: tile flip-flops 507.3 to 567.3 ps (middle 537.3)
+    clock centring: expected spread 60.0 ps
+
+Three attempts at the round:
+
+* 6 threads, hold repair at most 2% of the instances: 1,079 hold endpoints
+  (worst -19.0 ps, total -1,114.0 ps), stopped at the limit after 1,100
+  buffers with -157.5 ps left.
+* 6 threads, at most 5%: 1,533 hold buffers met the 10 ps margin, no setup
+  violation, 579 slew violations repaired (468 buffers, 141 cells resized).
+  The incremental route of the 3,906 changed nets had run 62 minutes in
+  its congestion passes, without the option that accepts congestion, when
+  it was stopped.
+* 12 threads, at most 5%, and the incremental route accepting congestion
+  after five passes: the same repairs in 12 minutes, the incremental route
+  in 7, and 3,906 changed nets and 13,953 nets on the cells beside them
+  routed again. The detailed route went from 41,886 violations after its
+  first pass to 1, and two further attempts that routed that net
+  (``_06292_``, an M2 spacing against the west edge of tile 10 at x = 216.1 um,
+  y = 232.8 um, in the central vertical channel) alone again left it, so
+  the stage stopped with its error. Commit ce39a29 makes the second attempt
+  route again every signal net whose pins' bounding box meets a 5 um
+  window round the violation.
+
+The port registers lay from -39.2 to +40.7 ps of their mean before the
+round and from -19.9 to +14.9 ps after its repairs, on the routed
+extraction with the changed nets unextracted.
+
 Open
 ----
 
-* The top is not laid out for the changed ring, so its sign-off at every
-  target, the flat timing, the own checks and new views are still to come.
-* The next run keeps the trunk nets out of the congestion rip-up: route
-  them first and keep their routes, or hold the cell density at the channel
-  crossings near that of the channels, where the trunk buffers stand.
-  Neither was tried yet.
-* Main keeps release 1.0's top flow as default (commit 69e33dc), which has
-  not been run on the changed RTL.
+* The top is not laid out for the changed ring: its final database, its
+  sign-off at every target, the flat timing, the own checks and new views
+  are still to come.
+* The global placement of the changed netlist piles cells at the channel
+  crossings (P19, P20), and the global route there detours the clock trunk
+  in both flows. The routed rounds now centre the clock on the routed
+  extraction after release 1.0's routes; keeping the trunk out of the
+  congestion (routing it first, or holding the crossings' cell density
+  near that of the channels through placement) was not tried.

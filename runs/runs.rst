@@ -439,6 +439,26 @@ and DRC are given only where the stage produces them.
      -
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P21
+     - fbf_top
+     - release 1.0's flow from synthesis on the changed ring RTL (global placement equal to P19's): global route with 261 units of overflow after two balance rounds, detailed route clean; the planned routed rounds on its routes stopped in the first round's detailed route on one M2 spacing violation
+     -
+     -
+     -
+     - 261
+     - 0 (router), 1 after the first planned round
+     - 5,672.0 (tree)
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P22
+     - fbf_top
+     - release 1.0's five routed rounds on P21's routes: second round stopped in hold repair (1,690 endpoints, worst -43.8 ps, RSZ-0060)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

@@ -19,7 +19,8 @@ commit 00ec403), the release run of commit 00ec403, the release 1.0.1
 sign-off runs on the views of commit 7945a57, the planned flow's run
 P18 (files of commit 26458f5, not main's default flow), and for the ring's
 handshakes the function runs of commit 2a7dde9, the tile's rebuild P8-R
-(files of commit 1cab490) and the top's run P19 (files of commit e4f94fb).
+(files of commit 1cab490), the top's run P19 (files of commit e4f94fb) and
+runs P21 and P22 (files of commits 4a2ee96 to ce39a29).
 `runs/runs.rst` lists every run, `runs/top_closure.rst` records the closure
 of the top, `runs/top_plan.rst` the planned flow and
 `runs/ring_handshakes.rst` the ring's change.
@@ -34,16 +35,25 @@ of the top, `runs/top_plan.rst` the planned flow and
   on the top (100% lines and branches, mutants 30 of 30 and 18 of 20). The
   tile does not hold the ring: rebuilt at this commit (P8-R), its views
   equal the committed ones and `signoff run` gave `SIGNOFF PASS fbf_tile:
-  29 passed`. The top's first layout of the change, P19 by the planned
-  flow, routed clean but stopped in its first routed ECO round: the global
-  route had 328 units of overflow at the central crossing and took the
-  clock trunk to tile rows 2 and 3 round it (102.5 um span, 256.5 um
-  routed), so the tile clock pins came 160 ps apart and hold repair ran
-  out of buffers. A trial (P20) that kept the channel crossings free of
-  cells during global placement alone left them fuller after the tree.
-  The top that is signed off and in `views/` is therefore
-  still release 1.0's P15, built from the ring before the change; the top's
-  sign-off, flat timing, own checks and views for the current RTL are open.
+  29 passed`. No layout of the top with the changed ring has reached a
+  final database yet. The changed netlist's global placement piles cells
+  at the channel crossings, and the global route there detours the clock
+  trunk: P19 (planned flow) put the tile clock pins 160 ps apart and its
+  hold repair ran out of buffers; a trial (P20) that kept the crossings
+  free during global placement alone left them fuller after the tree; P21
+  (release 1.0's flow) routed clean after two balance rounds on the global
+  route that left the segments -61.8 to +43.0 ps from the tile flip-flops,
+  and release 1.0's own routed rounds on it stopped in hold repair (P22).
+  Main's top flow now takes the planned flow's two routed rounds after
+  release 1.0's routes (`TOP_ECO=plan`, commit ac93a66), which centre the
+  clock on the routed extraction; on P21 the first round met hold with
+  1,533 buffers and predicted a spread of 60.0 ps, and its detailed route
+  stopped on one M2 spacing violation at a tile edge, which the flow now
+  routes again with the nets beside it (commit ce39a29). The top that is
+  signed off and in `views/` is therefore still release 1.0's P15, built
+  from the ring before the change; the top's sign-off, flat timing, own
+  checks and views for the current RTL are open
+  (`runs/ring_handshakes.rst`).
   The scan enable comments of both functional SDCs now say that no
   signed-off mode times `scan_en` (commit 1cab490).
 
@@ -57,9 +67,11 @@ of the top, `runs/top_plan.rst` the planned flow and
   readback` reads both levels clean in R0 and mirrored
   (`runs/release_1_0_1.rst`).
 
-- **The planned top flow of release 1.1 has its first full layout, P18,
-  and main still builds release 1.0's flow.** P19, its first run from
-  synthesis, is described above. `make TOP_FLOW=1.1
+- **The planned top flow of release 1.1 has its first full layout, P18.**
+  Main builds release 1.0's placement, tree and routes and then the
+  planned flow's routed rounds (`TOP_ECO=plan`); `make signoff` at this
+  commit has not been run to its end with that flow (above). P19, the
+  planned flow's first run from synthesis, is described above. `make TOP_FLOW=1.1
   TOP_BUILD=...` (`flow/fbf_top/plan.tcl`, `doc/plan.rst`) places the
   top's long nets by a rule derived from M6 and M7, repairs slew once more
   on the global route, centres the clock on the routed extraction and
@@ -68,9 +80,9 @@ of the top, `runs/top_plan.rst` the planned flow and
   99.0), and its sign-off of every group but `rebuilt` and `record`
   (P18-S, two runs) passed 29 groups with none failed: setup +121.6 ps at
   SS, hold +4.3 ps at FF, DRC and LVS clean. Every scan chain flushes and
-  `scripts/targets.tcl` passes its 14 targets on P18. The
-  switch of main, with P18's views and a recorded sign-off, and a
-  clean-checkout release run are still to come (`runs/top_plan.rst`).
+  `scripts/targets.tcl` passes its 14 targets on P18. P18
+  was built from the ring before its change, so its views are not
+  handed off (`runs/top_plan.rst`).
 - **Release 1.0 is commit 00ec403, and both levels are signed off.** A
   clean clone of that commit ran `make signoff SIGNOFF_FLAGS=--release` in
   one piece (3 h 53 min on 12 threads): `SIGNOFF PASS fbf_tile: 29
