@@ -201,69 +201,25 @@ proc destroy_neighbour_wires {before} {
 }
 
 # A violation that the router leaves goes with its nets: their wires are destroyed and they are routed again from a
-# new global route. In run P8a one M2 spacing violation against a tile edge stayed through 40 passes. In run P21 one
-# M2 spacing violation against the edge of tile 10, on a net that runs up the central vertical channel, stayed through
-# two attempts that routed its net alone again, so the second attempt also routes again every signal net whose pins'
-# bounding box meets a window of window_um around a violation, which frees the tracks beside it. The stage fails on any
-# violation left after the two attempts. The incremental route takes the options given (the top's accept congestion).
-proc route_leftover_violations {drc_report route_passes report_dir tag {window_um 5.0} {incremental_options {}}} {
+# new global route. In run P8a one M2 spacing violation against a tile edge stayed through 40 passes. The stage fails
+# on any violation left after two such attempts.
+proc route_leftover_violations {drc_report route_passes report_dir tag} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
     set handle [open $drc_report]
-    set text [read $handle]
+    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
     close $handle
-    set names [lsort -unique [regexp -all -inline {net:\S+} $text]]
     if {![llength $names]} break
     global_route -start_incremental
-    set destroyed {}
+    set nets 0
     foreach name $names {
       set net [$block findNet [string range $name 4 end]]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
       odb::dbWire_destroy [$net getWire]
-      dict set destroyed [$net getName] 1
+      incr nets
     }
-    set beside 0
-    if {$attempt == 2} {
-      set windows {}
-      foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        lappend windows [list [expr {round(($x0 - $window_um) * $dbu)}] [expr {round(($y0 - $window_um) * $dbu)}] \
-          [expr {round(($x1 + $window_um) * $dbu)}] [expr {round(($y1 + $window_um) * $dbu)}]]
-      }
-      if {![llength $windows]} {
-        error "route eco: no violation box in $drc_report"
-      }
-      foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        if {[dict exists $destroyed [$net getName]]} continue
-        set first 1
-        foreach iterm [$net getITerms] {
-          set box [[$iterm getInst] getBBox]
-          if {$first} {
-            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] nx0 ny0 nx1 ny1
-            set first 0
-          } else {
-            set nx0 [expr {min($nx0, [$box xMin])}]
-            set ny0 [expr {min($ny0, [$box yMin])}]
-            set nx1 [expr {max($nx1, [$box xMax])}]
-            set ny1 [expr {max($ny1, [$box yMax])}]
-          }
-        }
-        if {$first} continue
-        foreach window $windows {
-          lassign $window wx0 wy0 wx1 wy1
-          if {$nx0 <= $wx1 && $nx1 >= $wx0 && $ny0 <= $wy1 && $ny1 >= $wy0} {
-            odb::dbWire_destroy [$net getWire]
-            dict set destroyed [$net getName] 1
-            incr beside
-            break
-          }
-        }
-      }
-    }
-    puts "route eco: attempt $attempt routes again the [expr {[dict size $destroyed] - $beside}] nets of the violations left\
-      and $beside nets beside them"
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_${tag}_$attempt.rpt {*}$incremental_options
+    puts "route eco: attempt $attempt routes again the $nets nets of the violations left"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_${tag}_$attempt.rpt
     detailed_route_eco $drc_report "-droute_end_iter $route_passes"
   }
   set handle [open $drc_report]

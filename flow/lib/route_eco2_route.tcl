@@ -9,8 +9,7 @@ load_stage ${tag}_place SS
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_layers
 set route_passes 24
 detailed_route_eco $report_dir/route_${tag}_drc.rpt "-droute_end_iter $route_passes"
-route_leftover_violations $report_dir/route_${tag}_drc.rpt $route_passes $report_dir $tag 5.0 \
-  [expr {[info exists eco_route_incremental_options] ? $eco_route_incremental_options : {}}]
+route_leftover_violations $report_dir/route_${tag}_drc.rpt $route_passes $report_dir $tag
 check_antennas -report_file $report_dir/route_${tag}_antennas.txt
 
 check_placement -verbose
