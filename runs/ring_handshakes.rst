@@ -310,9 +310,17 @@ Three attempts at the round:
   first pass to 1, and two further attempts that routed that net
   (``_06292_``, an M2 spacing against the west edge of tile 10 at x = 216.1 um,
   y = 232.8 um, in the central vertical channel) alone again left it, so
-  the stage stopped with its error. Commit ce39a29 makes the second attempt
-  route again every signal net whose pins' bounding box meets a 5 um
-  window round the violation.
+  the stage stopped with its error. Two further runs of that stage, whose
+  second attempt also routed again the 1,034 signal nets whose pins'
+  bounding box met a 5 um window round the violation (commit ce39a29), and
+  then also held an obstruction over the violation's box grown by 0.1 um on
+  M2 (not committed), ended with the same violation at the same box, so
+  the change was reverted (commit 8b29413). Its cause is not found.
+
+The incremental route with both ``-congestion_report_file`` and
+``-allow_congestion`` wrote its report into the working folder under a
+name of two control characters (``\004\020``) instead of the name given;
+commit ce39a29 took such a file in by mistake, and 8b29413 removes it.
 
 The port registers lay from -39.2 to +40.7 ps of their mean before the
 round and from -19.9 to +14.9 ps after its repairs, on the routed
@@ -324,6 +332,10 @@ Open
 * The top is not laid out for the changed ring: its final database, its
   sign-off at every target, the flat timing, the own checks and new views
   are still to come.
+* The first planned round on P21 (``eco1_place.odb``, kept in the build
+  cache) stops on one M2 spacing violation of net ``_06292_`` against the
+  west edge of tile 10 at (216.131, 232.848) um, which the router
+  reproduces whatever is routed again round it.
 * The global placement of the changed netlist piles cells at the channel
   crossings (P19, P20), and the global route there detours the clock trunk
   in both flows. The routed rounds now centre the clock on the routed

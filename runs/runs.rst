@@ -441,7 +441,7 @@ and DRC are given only where the stage produces them.
      - `ring handshakes <ring_handshakes.rst>`_
    * - P21
      - fbf_top
-     - release 1.0's flow from synthesis on the changed ring RTL (global placement equal to P19's): global route with 261 units of overflow after two balance rounds, detailed route clean; the planned routed rounds on its routes stopped in the first round's detailed route on one M2 spacing violation
+     - release 1.0's flow from synthesis on the changed ring RTL (global placement equal to P19's): global route with 261 units of overflow after two balance rounds, detailed route clean; the planned routed rounds on its routes stopped in the first round's detailed route on one M2 spacing violation at the edge of tile 10, in three runs of that stage
      -
      -
      -

@@ -20,7 +20,7 @@ sign-off runs on the views of commit 7945a57, the planned flow's run
 P18 (files of commit 26458f5, not main's default flow), and for the ring's
 handshakes the function runs of commit 2a7dde9, the tile's rebuild P8-R
 (files of commit 1cab490), the top's run P19 (files of commit e4f94fb) and
-runs P21 and P22 (files of commits 4a2ee96 to ce39a29).
+runs P21 and P22 (files of commits 4a2ee96 to 8b29413).
 `runs/runs.rst` lists every run, `runs/top_closure.rst` records the closure
 of the top, `runs/top_plan.rst` the planned flow and
 `runs/ring_handshakes.rst` the ring's change.
@@ -48,8 +48,9 @@ of the top, `runs/top_plan.rst` the planned flow and
   release 1.0's routes (`TOP_ECO=plan`, commit ac93a66), which centre the
   clock on the routed extraction; on P21 the first round met hold with
   1,533 buffers and predicted a spread of 60.0 ps, and its detailed route
-  stopped on one M2 spacing violation at a tile edge, which the flow now
-  routes again with the nets beside it (commit ce39a29). The top that is
+  stops on one M2 spacing violation at the edge of tile 10, which routing
+  its net again with the 1,034 nets beside it, and an obstruction over it,
+  did not remove. The top that is
   signed off and in `views/` is therefore still release 1.0's P15, built
   from the ring before the change; the top's sign-off, flat timing, own
   checks and views for the current RTL are open
@@ -209,6 +210,9 @@ on the placed tile and the synthesized top, and the read-back of the
 committed views with its bad inputs and the clock tree path case. It took
 21.1 minutes on 3 cores from a clean clone of commit 2e9a380, the commit
 of release 1.0.1, 15.5 minutes on 6 cores from clean clones of commits
-80676d5 and 5b81390, and 15.9 minutes on 9 cores (CPUs 6 to 14) from a
-clean clone of commit d6b17f0, with the changed ring: 8 passed, 0 failed
-each time. Later commits change only documents and records.
+80676d5 and 5b81390, 15.9 minutes on 9 cores (CPUs 6 to 14) from a
+clean clone of commit d6b17f0, with the changed ring, and 17.7 minutes on
+3 cores (CPUs 12 to 14, beside a top flow run) from a clean clone of
+commit ce39a29: 8 passed, 0 failed each time. The later commits revert
+ce39a29's routed-ECO change, which the test command does not run, and
+change documents and records.
