@@ -200,15 +200,118 @@ proc destroy_neighbour_wires {before} {
   return $destroyed
 }
 
+# A violation in the router's report is judged against the database: a violation whose named nets have no wire
+# within 100 nm of its box on its layer (paths, vias with a pad on that layer or any via for a cut layer, and
+# patches) is one that the router reports without a shape in the database. In the first planned round on run P21 the router reported one M2 spacing
+# violation of net _06292_ against tile 10, box (216.131, 232.848)-(216.144, 232.866), in four runs of the stage,
+# whatever the net's route; the net's wire lay at least 360 nm from the box, no other net had a shape on M2 near it,
+# and routing the net again, alone, with its neighbours or with obstructions over the box, left the same report.
+# Returns the violations that have a shape of a named net near them and those that have none, as two lists of
+# {type sources box layer}.
+proc wire_near_box {net layer_name x0 y0 x1 y1} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set layer [[$decoder getLayer] getName]
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set from [expr {[llength $previous] ? $previous : $point}]
+      if {$layer eq $layer_name && max([lindex $from 0], [lindex $point 0]) >= $x0 \
+          && min([lindex $from 0], [lindex $point 0]) <= $x1 && max([lindex $from 1], [lindex $point 1]) >= $y0 \
+          && min([lindex $from 1], [lindex $point 1]) <= $y1} {
+        return 1
+      }
+      set previous $point
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      # On a cut layer, any via counts.
+      set pads [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      set cut [expr {[[[[ord::get_db_block] getTech] findLayer $layer_name] getType] eq "CUT"}]
+      if {($cut || $layer_name in $pads) && [llength $previous] && [lindex $previous 0] >= $x0 && [lindex $previous 0] <= $x1 \
+          && [lindex $previous 1] >= $y0 && [lindex $previous 1] <= $y1} {
+        return 1
+      }
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      # A patch lies within a few tens of nanometres of the point before it.
+      if {$layer eq $layer_name && [llength $previous] && [lindex $previous 0] >= $x0 && [lindex $previous 0] <= $x1 \
+          && [lindex $previous 1] >= $y0 && [lindex $previous 1] <= $y1} {
+        return 1
+      }
+    }
+  }
+}
+
+proc judge_violations {drc_report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set near_um 0.1
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set with_shapes {}
+  set without_shapes {}
+  foreach violation [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    if {![regexp {^\s*([^\n]*)\n\s*srcs:([^\n]*)} $violation -> type sources]} {
+      error "route eco: a violation without sources in $drc_report"
+    }
+    if {![regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $violation -> \
+        x0 y0 x1 y1 layer_name]} {
+      error "route eco: a violation without a box in $drc_report"
+    }
+    if {[[$block getTech] findLayer $layer_name] eq "NULL"} {
+      error "route eco: layer $layer_name of a violation is not in the technology"
+    }
+    set box [list [expr {round(($x0 - $near_um) * $dbu)}] [expr {round(($y0 - $near_um) * $dbu)}] \
+      [expr {round(($x1 + $near_um) * $dbu)}] [expr {round(($y1 + $near_um) * $dbu)}]]
+    set item [list [string trim $type] [string trim $sources] "($x0, $y0) - ($x1, $y1)" $layer_name]
+    set near 0
+    set names [regexp -all -inline {net:\S+} $sources]
+    foreach name $names {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+      }
+      if {$net eq "NULL"} {
+        error "route eco: net [string range $name 4 end] of a violation is not in the database"
+      }
+      if {[$net isSpecial] || [wire_near_box $net $layer_name {*}$box]} {
+        set near 1
+      }
+    }
+    # A violation that names no net (a cell or an obstruction against another) is always counted.
+    if {$near || ![llength $names]} {
+      lappend with_shapes $item
+    } else {
+      lappend without_shapes $item
+    }
+  }
+  return [list $with_shapes $without_shapes]
+}
+
 # A violation that the router leaves goes with its nets: their wires are destroyed and they are routed again from a
-# new global route. In run P8a one M2 spacing violation against a tile edge stayed through 40 passes. The stage fails
-# on any violation left after two such attempts.
+# new global route. In run P8a one M2 spacing violation against a tile edge stayed through 40 passes. Violations
+# without a shape in the database (judge_violations) are not routed again: they are written to TAG_drc_no_shape.rpt
+# for sign-off's DRC on the GDS to judge. The stage fails on any other violation left after two attempts, and then
+# writes the database as TAG_violations.odb, to read them.
 proc route_leftover_violations {drc_report route_passes report_dir tag} {
+  global out_dir
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 2} {incr attempt} {
-    set handle [open $drc_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-    close $handle
+    set with_shapes [lindex [judge_violations $drc_report] 0]
+    set names [lsort -unique [concat {*}[lmap item $with_shapes {regexp -all -inline {net:\S+} [lindex $item 1]}]]]
     if {![llength $names]} break
     global_route -start_incremental
     set nets 0
@@ -222,11 +325,19 @@ proc route_leftover_violations {drc_report route_passes report_dir tag} {
     global_route -end_incremental -congestion_report_file $report_dir/congestion_${tag}_$attempt.rpt
     detailed_route_eco $drc_report "-droute_end_iter $route_passes"
   }
-  set handle [open $drc_report]
-  set left [regexp -all {violation type:} [read $handle]]
+  lassign [judge_violations $drc_report] with_shapes without_shapes
+  set handle [open $report_dir/route_${tag}_drc_no_shape.rpt w]
+  puts $handle "Violations of the router's last report whose nets have no wire within 100 nm of the box on its layer"
+  puts $handle "(flow/lib/eco_procs.tcl, judge_violations): [llength $without_shapes]"
+  foreach item $without_shapes {
+    lassign $item type sources box layer_name
+    puts $handle "$type | $sources | $box on $layer_name"
+    puts "route eco: violation without a shape in the database: $type | $sources | $box on $layer_name"
+  }
   close $handle
-  if {$left} {
-    error "route eco: $left routing violations left, see $drc_report"
+  if {[llength $with_shapes]} {
+    write_db $out_dir/${tag}_violations.odb
+    error "route eco: [llength $with_shapes] routing violations left, see $drc_report and ${tag}_violations.odb"
   }
 }
 
