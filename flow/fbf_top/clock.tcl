@@ -528,13 +528,39 @@ proc delay_count {first} {
 # farthest of those delay buffers. Once parasitics come from global routing, every resizer command routes the changed
 # nets again when it ends, which took minutes a buffer on the congested top; with by_database set, buffers are added
 # in the database, and the router's incremental mode routes all changed nets once.
-proc change_delay_buffers {first cell change {by_database 0}} {
+# With keep_trunk set (routed rounds), the net that feeds the chain keeps its pins: a new buffer goes right in front of
+# the named one where a delay buffer of its own drives it, and otherwise right after it. A trunk net such as
+# clock_row2_out runs 100 um to each far pair; in front of the chain, a new buffer changed its pins, the incremental
+# global route of the first planned round on P21 took it round the congestion (guides from y = 206 to 314 um for a
+# net at y = 210 um) and the detailed route followed, 274 ps of wire delay at FF to tile 9.
+proc change_delay_buffers {first cell change {by_database 0} {keep_trunk 0}} {
   set block [ord::get_db_block]
   for {set i 0} {$i < $change} {incr i} {
     set count [delay_count $first]
     set before [expr {$count ? "${first}_delay[expr {$count - 1}]" : $first}]
+    set after 0
+    if {$keep_trunk} {
+      set before $first
+      set after 1
+      foreach iterm [[[[$block findInst $first] findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ${first}_delay* [[$iterm getInst] getName]]} {
+          set after 0
+        }
+      }
+    }
     lassign [[$block findInst $before] getLocation] x y
-    if {$by_database} {
+    if {$by_database && $after} {
+      set output [[$block findInst $first] findITerm Y]
+      set net [$output getNet]
+      set input [odb::dbNet_create $block ${first}_delay${count}_in]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${first}_delay$count]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $output disconnect
+      $output connect $input
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $net
+    } elseif {$by_database} {
       set input [[$block findInst $before] findITerm A]
       set net [$input getNet]
       set output [odb::dbNet_create $block ${first}_delay${count}_out]
@@ -694,7 +720,7 @@ proc centre_clock_segments {derate handle} {
   set earliest [lindex [lsort -real -stride 2 -index 1 $pair_arrivals] 0]
   puts $handle [format "clock centring: tile pin pairs %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}[dict values $pair_arrivals]] $target]
-  change_delay_buffers $earliest $trunk_buffer 1 1
+  change_delay_buffers $earliest $trunk_buffer 1 1 1
   set probe ${earliest}_delay[expr {[delay_count $earliest] - 1}]
   set pair_step [expr {[get_property [get_pins $probe/Y] arrival_max_rise] \
     - [get_property [get_pins $probe/A] arrival_max_rise]}]
@@ -707,7 +733,7 @@ proc centre_clock_segments {derate handle} {
     dict set pair_changes $pair $change
     set added [expr {$pair eq $earliest ? $change - 1 : $change}]
     if {$added > 0} {
-      change_delay_buffers $pair $trunk_buffer $added 1
+      change_delay_buffers $pair $trunk_buffer $added 1 1
     }
     puts $handle [format "  %-18s %.1f ps, %+d buffers" $pair $arrival $change]
   }
@@ -737,7 +763,7 @@ proc centre_clock_segments {derate handle} {
     set present [delay_count clock_${segment}_chain0]
     set change [expr {max(-$present, int(round(($centre - ($first + $last) / 2) / $step)))}]
     if {$change} {
-      change_delay_buffers clock_${segment}_chain0 $flop_chain_buffer $change 1
+      change_delay_buffers clock_${segment}_chain0 $flop_chain_buffer $change 1 1
     }
     set low [expr {min($low, $first + $change * $step)}]
     set high [expr {max($high, $last + $change * $step)}]
