@@ -187,7 +187,19 @@ $(TOP)/eco2_place.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef $(TOP_COMMON) flow/fbf_t
 $(TOP)/eco2.odb: $(TOP)/eco2_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco2_route.log
 
-TOP_LAST_ECO := eco2
+$(TOP)/eco2.spef: $(TOP)/eco2.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco2 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco2.log
+
+# Repair of what the two rounds left: detoured nets routed again, long nets split, the resizer's repairs
+$(TOP)/eco3_place.odb: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_COMMON) flow/fbf_top/plan.tcl flow/lib/route_eco_fix.tcl \
+  flow/lib/eco_procs.tcl $(TOP_SDC)
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_PREVIOUS=eco2 ECO_TAG=eco3 $(OPENROAD) flow/lib/route_eco_fix.tcl 2>&1 \
+	  | tee $(TOP)/logs/9_eco3_place.log
+
+$(TOP)/eco3.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco3_route.log
+
+TOP_LAST_ECO := eco3
 else
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl flow/lib/eco_procs.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log

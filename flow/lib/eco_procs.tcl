@@ -361,6 +361,10 @@ proc split_slow_long_nets {corner min_distance_um segment_um buffer_cell tag sum
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
+    # The report prints brackets without the escapes that the database keeps.
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "split_slow_long_nets: no cell for pin $pin_name"
     }
@@ -592,4 +596,76 @@ proc move_early_registers {clock floor max_distance_um tag summary} {
       [get_full_name $pin] $arrival [$old getName] [$net getName] $leaf_arrival $best_distance $hold]
   }
   return $moved
+}
+
+# DETOURED NETS
+# The incremental global route of a routed round takes a net round congested gcells when the net's pins change,
+# and on run P23 it did so for nets of 15 to 30 um of pins, routed 290 to 310 um long. repair_design reads a net as
+# its Steiner estimate and leaves such a net over the slew limit. The router routes a net again only when it is new or
+# a pin has left its guides, so a detoured net is destroyed and made again under its own name, with the same pins.
+proc routed_length_um {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0.0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set total 0
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $previous]} {
+        incr total [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Half perimeter of the box round a net's cells, in um
+proc cell_span_um {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+    + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Signal nets between cells whose wire is longer than factor times their span plus slack_um, made again without
+# wires. Returns their number.
+proc rebuild_detoured_nets {factor slack_um summary} {
+  set block [ord::get_db_block]
+  set detoured {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] < 2 || [$net isDoNotTouch]} continue
+    set span [cell_span_um $net]
+    set length [routed_length_um $net]
+    if {$length > $factor * $span + $slack_um} {
+      lappend detoured [list $net $span $length]
+    }
+  }
+  foreach entry $detoured {
+    lassign $entry net span length
+    set name [$net getName]
+    set iterms [$net getITerms]
+    puts $summary [format "detoured %s: cells %.1f um apart, routed %.1f um" $name $span $length]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  return [llength $detoured]
 }
