@@ -10,8 +10,8 @@ the burst rules and the ports are specified in the Iapetus-FBF specification
 and in Interfaces.
 
 Both levels are signed off: the tile on P8 and the top on P15 (below). P15
-holds the configuration ring of before commit 2a7dde9, and the top has not
-been laid out with the current ring (Known misses).
+holds the configuration ring of before commit 2a7dde9, and no layout of the
+top with the current ring is signed off yet (Known misses).
 Release 1.0 is commit 00ec403, whose ``make signoff --release`` from a
 clean checkout gave ``SIGNOFF PASS`` at both levels (run record *Release
 1.0*). Release 1.0.1 writes the views of the same layouts again, with each
@@ -802,15 +802,17 @@ tile 9 later does. The read-back of release 1.0.1 found no fault in the
 views of either level.
 
 The top's layout, netlist and views (P15) predate the change of the ring's
-handshakes in commit 2a7dde9, and the top has not been laid out or signed
-off with the current RTL. In P15's ring, after a setting is written during
+handshakes in commit 2a7dde9. The first layout of the top with the current
+RTL (P23) reached GDS, and its sign-off run failed on slew, capacitance and
+setup at SS (run record *Ring handshakes and the top's new layout*,
+section Top, run P23), so it is not handed off. In P15's ring, after a setting is written during
 a core reset, bursts in the first 120 or so cycles after the release take
 the setting of before the write, while the ring reads back the new one with
 ``loaded`` at 1. P15's status
 word also stays at its value of before a core reset for as long as the
 reset lasts, and the first read after a cfg reset can return counts of
 before it. Reset and start-up and Configuration ring above describe the
-current RTL. Until the top is laid out again, a host using P15 should write
+current RTL. Until a top with the current ring is signed off, a host using P15 should write
 the setting only while both resets are released, and read the counts again
 16 ``cfg_clk`` cycles after any reset.
 

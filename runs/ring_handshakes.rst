@@ -317,28 +317,146 @@ Three attempts at the round:
   M2 (not committed), ended with the same violation at the same box, so
   the change was reverted (commit 8b29413). Its cause is not found.
 
-The incremental route with both ``-congestion_report_file`` and
-``-allow_congestion`` wrote its report into the working folder under a
-name of two control characters (``\004\020``) instead of the name given;
-commit ce39a29 took such a file in by mistake, and 8b29413 removes it.
+The incremental global route, given ``-congestion_report_file``, wrote its
+report into the working folder under a name of one or two control
+characters (``\004``, ``\004\020``) instead of the name given, with and
+without ``-allow_congestion``; commit ce39a29 took such a file in by
+mistake, and 8b29413 removes it.
 
 The port registers lay from -39.2 to +40.7 ps of their mean before the
 round and from -19.9 to +14.9 ps after its repairs, on the routed
 extraction with the changed nets unextracted.
 
+Top, run P23
+------------
+
+P23 is P21's routes (release 1.0's flow through the detailed route, 10
+threads) followed by the planned flow's two routed rounds at 12 threads,
+with two changes found on the way.
+
+* **The router's report against the tiles.** The failed database of the
+  first round, now written as ``eco1_violations.odb``, showed that net
+  ``_06292_`` has no wire within 360 nm of the reported box, that no net has
+  an M2 shape near it, and obstructions over the box on M1 to M3 left the same
+  report. Commit 7e30025 sends a violation whose nets have no wire within
+  100 nm of its box to ``route_eco1_drc_no_shape.rpt`` instead of routing it
+  again, and still fails the stage on any other. P23's first round ended
+  with three such reports, each a spacing against a tile edge (boxes
+  13 nm from tiles 6, 8 and 10 on M2, M3 and M5); the second round ended
+  with none.
+* **The trunk nets.** The first run of the second round found 1,359 hold
+  endpoints (worst -221.4 ps) and stopped at the buffer limit (RSZ-0060
+  after 2,833 buffers). The first round's centring had put its delay
+  buffers in front of each chain, so each row trunk (``clock_rowN_out``,
+  100 um to each far pair) changed pins and was routed again. The
+  incremental global route took ``clock_row2_out`` round the congestion
+  (guides from y = 206 to 314 um for a trunk at y = 210 um) and the detailed
+  route followed, 509 um of wire for 200 um before, with 273.8 ps of wire
+  delay and 821.8 ps of slew at FF in front of tile 9's pair. Commit
+  d941f9c puts each new delay buffer behind the chain's own delay buffers,
+  so the trunks keep their pins and their wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P23 stage (12 threads)
+     - result
+     - wall clock
+   * - round 1 repairs
+     - centring: pairs 293.5 to 362.2 ps, a pair buffer 16.4 ps, tile flip-flops 511.4 to 566.7 ps, expected spread 56.5 ps; 579 slew violations (468 buffers, 141 cells resized); 496 hold endpoints, worst -18.8 ps, met with 740 buffers
+     - 22 min
+   * - round 1 detailed route
+     - 2,577 changed nets and 12,471 beside them; 39,620 violations after the first pass, 3 without a shape after 24 passes and one attempt
+     - 34 min
+   * - round 2 repairs
+     - port registers -13.9 to +17.2 ps of their mean (505.5 ps at SS); 274 slew and 8 capacitance violations (81 buffers, 19 resized); 406 hold endpoints, worst -15.0 ps, met with 587 buffers
+     - 2 min
+   * - round 2 detailed route
+     - 1,358 changed nets and 4,874 beside them; 19,408 violations after the first pass, 0 after 7
+     - 16 min
+   * - final, GDS, views
+     - 
+     - 3 min
+
+``fbf_top_route_p23.png`` is P23's final database, drawn by ``make
+runs/fbf_top_route.png`` and renamed.
+
+**P23-S**, ``signoff run signoff/fbf_top.toml --record`` on P23 (12 jobs),
+did not sign the top off::
+
+    FAIL  electrical   7 of 19 items passed
+            fail slew/func/SS: 231 pins over; worst _16834_/A2 1.117 ns (at most 0.32)
+            fail capacitance/func/SS: 8 pins over; worst u_exchange.middle[820]_reg/QN 56.85 fF (at most 46.08)
+    FAIL  slack        28 of 30 items passed
+            fail setup/func/SS: -0.28545 ns (at least 0), u_input_stage.port_data[251]_reg/QN to g_tile[7].u_tile/sample_data[27]; 2 of 22190 endpoints miss
+            fail setup/func/TT: -0.082944 ns (at least 0), ...; 1 of 22190 endpoints miss
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 370 of the die's 1849 windows; --seed draws others
+    SIGNOFF FAIL fbf_top (not signed off): 28 passed; failed: slack, electrical
+
+Hold passed in every mode and corner (+2.4 ps at the worst), as did LVS,
+IR drop, power, the clocks and the gate simulation (latency 19). The
+slew and capacitance violators lie on 162 nets
+(``scripts/violator_routes.py``, excerpt in ``p23_violator_routes.txt``).
+78 of them are routed longer than twice their cells' span plus 40 um, 58 of
+those only since the rounds: ``_06321_`` has cells 18.3 um apart and was
+routed 15.6 um in P21 and 310.5 um in P23. The incremental global route
+of the rounds took changed nets round the congested gcells, and
+``repair_design``, which reads a net as its Steiner estimate, left them
+(207 pins over the slew limit at SS after round 2's repairs). The other 84
+nets are long nets of the placement's buffers, 150 to 270 um of wire,
+which release 1.0's fourth and fifth rounds split and resized and the
+planned rounds do not. The failing setup path ends in two such nets, 61 fF
+each, with 0.96 ns of slew at the tile pin.
+
+The deck ran on 370 of the die's 1,849 windows. Whether those windows
+cover the three boxes that the router reported without a shape was not
+established (each window's GDS spans the whole die), so sign-off's DRC
+pass is no evidence about them.
+
+Top, run P24
+------------
+
+P24 adds the third routed stage of commit 6e966aa (``route_eco_fix.tcl``)
+to P23's second round, on the extraction of that round, at 12 threads:
+
+* 93 nets routed longer than twice their cells' span plus 40 um were made
+  again under their own names, so that the incremental global route routes
+  them anew. A trial on P23's database showed why: destroying such a net's
+  wire, or disconnecting and connecting one of its pins, left its detoured
+  guides in place (``_06321_``: guides over 32.5 x 108.3 um for cells 17.3 um
+  apart), because the router keeps a changed net's guides while they cover
+  its pins. Made again, ``_06321_`` took guides over 7.4 x 10.8 um.
+* ``split_slow_long_nets`` split 77 nets over the slew limit with 153
+  buffers (two a net but one), ``repair_design`` inserted 8 buffers in 69 nets, and hold
+  repair met 93 endpoints (worst -12.6 ps) with 107 buffers. The stage's own
+  estimate left 12 pins over the slew limit at SS (worst 338.3 ps against
+  320), from 239 before.
+* The global route ran without congestion passes (454 changed nets, 1,998
+  beside them, 20 minutes with the repairs). The detailed route went from
+  23,594 violations to 1,022 in two passes and then stopped on DRT-1231 (no
+  access point for ``u_exchange.middle[1748]_reg/SE``); the stage routed that
+  net again and started the detailed route again, as it is written to do.
+
+P24's final database, its sign-off and the own checks on it are not part
+of this record.
+
 Open
 ----
 
-* The top is not laid out for the changed ring: its final database, its
-  sign-off at every target, the flat timing, the own checks and new views
-  are still to come.
-* The first planned round on P21 (``eco1_place.odb``, kept in the build
-  cache) stops on one M2 spacing violation of net ``_06292_`` against the
-  west edge of tile 10 at (216.131, 232.848) um, which the router
-  reproduces whatever is routed again round it.
+* The top is not signed off with the changed ring. P23-S failed slack
+  (-285.5 ps at SS on 2 endpoints) and electrical (231 pins over slew, 8
+  over capacitance at SS); hold, DRC on 370 windows, LVS, IR drop and the
+  clocks passed. The flat timing, the own checks and new views for the
+  changed ring are still to come, and ``views/`` holds release 1.0.1's
+  views (P15, ring of before the change).
+* The router's reports without a shape (three in P23's first round) are
+  judged by sign-off's DRC only where its sampled windows reach them.
+* The incremental global route with congestion passes detours nets in the
+  congested channels; the third stage routes them again once, but the two
+  rounds before it still use those passes.
 * The global placement of the changed netlist piles cells at the channel
   crossings (P19, P20), and the global route there detours the clock trunk
-  in both flows. The routed rounds now centre the clock on the routed
-  extraction after release 1.0's routes; keeping the trunk out of the
-  congestion (routing it first, or holding the crossings' cell density
-  near that of the channels through placement) was not tried.
+  in both flows. Keeping the trunk out of the congestion (routing it first,
+  or holding the crossings' cell density near that of the channels through
+  placement) was not tried.

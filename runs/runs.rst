@@ -459,6 +459,36 @@ and DRC are given only where the stage produces them.
      -
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P23
+     - fbf_top
+     - GDS: P21's routes, then the planned flow's two routed rounds (12 threads, files of commit d941f9c); the first round's router report left three spacings against tile edges without a shape in the database
+     -
+     -
+     - +10.0 (repair margin, every corner)
+     -
+     - 0 (router, second round)
+     - 5,846.4 (sign-off)
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P23-S
+     - fbf_top
+     - sign-off: ``SIGNOFF FAIL``, slack and electrical; 231 pins over slew and 8 over capacitance at SS on 162 nets, 78 of them detoured
+     - -285.5
+     - -398.7
+     - +2.4
+     -
+     - pass (370 windows)
+     - 5,846.4
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P24
+     - fbf_top
+     - third routed stage on P23 (commit 6e966aa): 93 detoured nets made again, 153 buffers split 77 long nets, 12 pins over slew in the stage's estimate; detailed route restarted after DRT-1231; its end is not recorded
+     -
+     -
+     - +10.0 (repair margin, every corner)
+     -
+     -
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

@@ -19,44 +19,44 @@ commit 00ec403), the release run of commit 00ec403, the release 1.0.1
 sign-off runs on the views of commit 7945a57, the planned flow's run
 P18 (files of commit 26458f5, not main's default flow), and for the ring's
 handshakes the function runs of commit 2a7dde9, the tile's rebuild P8-R
-(files of commit 1cab490), the top's run P19 (files of commit e4f94fb) and
-runs P21 and P22 (files of commits 4a2ee96 to 8b29413).
+(files of commit 1cab490), the top's run P19 (files of commit e4f94fb),
+runs P21 and P22 (files of commits 4a2ee96 to 8b29413), run P23 and its
+sign-off P23-S (files of commit d941f9c) and run P24 (commit 6e966aa).
 `runs/runs.rst` lists every run, `runs/top_closure.rst` records the closure
 of the top, `runs/top_plan.rst` the planned flow and
 `runs/ring_handshakes.rst` the ring's change.
 
 - **The configuration ring's handshakes changed after a reset of one
-  domain (commit 2a7dde9), and the top is not laid out for it yet.** The
-  core now takes only a setting request that rose after its release, the
-  status transfer runs through a core reset, and the core drops its status
-  request while the ring side is in reset. The `reset_core` and
-  `reset_cfg` runs gained steps that fail on the previous RTL and pass on
-  this one; `signoff run --only lock,design,bench,coverage,mutants` passes
-  on the top (100% lines and branches, mutants 30 of 30 and 18 of 20). The
-  tile does not hold the ring: rebuilt at this commit (P8-R), its views
-  equal the committed ones and `signoff run` gave `SIGNOFF PASS fbf_tile:
-  29 passed`. No layout of the top with the changed ring has reached a
-  final database yet. The changed netlist's global placement piles cells
-  at the channel crossings, and the global route there detours the clock
-  trunk: P19 (planned flow) put the tile clock pins 160 ps apart and its
-  hold repair ran out of buffers; a trial (P20) that kept the crossings
-  free during global placement alone left them fuller after the tree; P21
-  (release 1.0's flow) routed clean after two balance rounds on the global
-  route that left the segments -61.8 to +43.0 ps from the tile flip-flops,
-  and release 1.0's own routed rounds on it stopped in hold repair (P22).
-  Main's top flow now takes the planned flow's two routed rounds after
-  release 1.0's routes (`TOP_ECO=plan`, commit ac93a66), which centre the
-  clock on the routed extraction; on P21 the first round met hold with
-  1,533 buffers and predicted a spread of 60.0 ps, and its detailed route
-  stops on one M2 spacing violation at the edge of tile 10, which routing
-  its net again with the 1,034 nets beside it, and an obstruction over it,
-  did not remove. The top that is
-  signed off and in `views/` is therefore still release 1.0's P15, built
-  from the ring before the change; the top's sign-off, flat timing, own
-  checks and views for the current RTL are open
-  (`runs/ring_handshakes.rst`).
-  The scan enable comments of both functional SDCs now say that no
-  signed-off mode times `scan_en` (commit 1cab490).
+  domain (commit 2a7dde9), and the top is laid out for it but not signed
+  off.** The core now takes only a setting request that rose after its
+  release, the status transfer runs through a core reset, and the core
+  drops its status request while the ring side is in reset. The
+  `reset_core` and `reset_cfg` runs gained steps that fail on the previous
+  RTL and pass on this one; `signoff run --only
+  lock,design,bench,coverage,mutants` passes on the top (100% lines and
+  branches, mutants 30 of 30 and 18 of 20). The tile does not hold the
+  ring: rebuilt (P8-R), its views equal the committed ones and `signoff
+  run` gave `SIGNOFF PASS fbf_tile: 29 passed`. The changed netlist's
+  global placement piles cells at the channel crossings, and the global
+  route there detours the clock trunk (P19, P20, P22). P23, release 1.0's
+  placement, tree and routes (P21) followed by the planned flow's two
+  routed rounds, is the first top with the changed ring to reach GDS. Its
+  sign-off P23-S ended `SIGNOFF FAIL fbf_top (not signed off): 28 passed;
+  failed: slack, electrical`: 231 pins over the slew limit and 8 over the
+  capacitance limit at SS, and setup -285.5 ps at SS on 2 endpoints. Hold
+  (+2.4 ps), DRC, LVS, IR drop, the clocks and the gate simulation
+  (latency 19) passed. The violators lie on 162 nets, 78 of them routed
+  over twice their cells' span plus 40 um, most only since the rounds'
+  incremental global routes, and 84 long nets of the placement's buffers
+  that the planned rounds never split. Main's top flow now ends with a
+  third routed stage that routes the detoured nets again and splits the
+  long nets (commit 6e966aa); its first run (P24) had not reached sign-off
+  when this was written. The top that is signed off and in `views/` is
+  therefore still release 1.0's P15, built from the ring before the
+  change; the top's sign-off, flat timing, own checks and views for the
+  current RTL are open (`runs/ring_handshakes.rst`). The scan enable
+  comments of both functional SDCs now say that no signed-off mode times
+  `scan_en` (commit 1cab490).
 
 - **Release 1.0.1 (commit 2e9a380) hands off the same layouts with
   corrected views.** The Liberty models' clock tree paths now lie within
@@ -69,9 +69,10 @@ of the top, `runs/top_plan.rst` the planned flow and
   (`runs/release_1_0_1.rst`).
 
 - **The planned top flow of release 1.1 has its first full layout, P18.**
-  Main builds release 1.0's placement, tree and routes and then the
-  planned flow's routed rounds (`TOP_ECO=plan`); `make signoff` at this
-  commit has not been run to its end with that flow (above). P19, the
+  Main builds release 1.0's placement, tree and routes, then the planned
+  flow's two routed rounds and a third routed stage (`TOP_ECO=plan`);
+  `make signoff` at this commit has not been run to its end with that
+  flow (above). P19, the
   planned flow's first run from synthesis, is described above. `make TOP_FLOW=1.1
   TOP_BUILD=...` (`flow/fbf_top/plan.tcl`, `doc/plan.rst`) places the
   top's long nets by a rule derived from M6 and M7, repairs slew once more
@@ -211,8 +212,8 @@ committed views with its bad inputs and the clock tree path case. It took
 21.1 minutes on 3 cores from a clean clone of commit 2e9a380, the commit
 of release 1.0.1, 15.5 minutes on 6 cores from clean clones of commits
 80676d5 and 5b81390, 15.9 minutes on 9 cores (CPUs 6 to 14) from a
-clean clone of commit d6b17f0, with the changed ring, and 17.7 minutes on
-3 cores (CPUs 12 to 14, beside a top flow run) from a clean clone of
-commit ce39a29: 8 passed, 0 failed each time. The later commits revert
-ce39a29's routed-ECO change, which the test command does not run, and
-change documents and records.
+clean clone of commit d6b17f0, with the changed ring, 17.7 minutes on 3
+cores (CPUs 12 to 14, beside a top flow run) from a clean clone of commit
+ce39a29, and 20.3 minutes on the same 3 cores, beside a top flow run, from
+a clean clone of commit 6e966aa: 8 passed, 0 failed each time. The later
+commits change documents and records.
