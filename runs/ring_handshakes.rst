@@ -437,9 +437,34 @@ to P23's second round, on the extraction of that round, at 12 threads:
   23,594 violations to 1,022 in two passes and then stopped on DRT-1231 (no
   access point for ``u_exchange.middle[1748]_reg/SE``); the stage routed that
   net again and started the detailed route again, as it is written to do.
+* The second detailed route went from 24,055 violations to 430 in 13
+  passes and stayed at 430 through the other 11, and through the two
+  attempts that routed again the 219 and then 195 nets of the violations
+  left. The stage failed after 76 minutes and wrote ``eco3_violations.odb``::
 
-P24's final database, its sign-off and the own checks on it are not part
-of this record.
+      150 violation type: Short
+      124 violation type: Metal Spacing
+       71 violation type: Lef58CutSpacingTable
+       65 violation type: Lef58EolKeepOut
+       18 violation type: Lef58SpacingEndOfLine
+        2 violation type: Cut Short
+      route eco: 267 routing violations left
+
+  147 of the 430 boxes lie in one 50 um square, x = 100 to 150 um and
+  y = 200 to 250 um, round the channel crossing at the corner of tiles 4,
+  5, 8 and 9. Without congestion passes the global route sent the changed
+  nets straight through the crossing, which the detailed route could not
+  clear. The other 163 were judged to have no shape of their nets nearby.
+  One of those, a ``Cut Short`` on V2 at (103.617, 216.117) um between
+  ``_14112_`` and ``net29828``, was read in the database: ``net29828``'s M3
+  wire runs through the box, but neither net has a V2 cut there
+  (``_14112_``'s nearest wire is 144 nm away). The report also kept the
+  same 430 boxes after both attempts had routed their nets again, so the
+  router's last report appears to carry markers that no longer match the
+  database. That weakens the judgement of commit 7e30025 as much as it
+  explains it, and it is listed under Open.
+
+P24 has no final database, so it was not signed off.
 
 Open
 ----
@@ -450,8 +475,15 @@ Open
   clocks passed. The flat timing, the own checks and new views for the
   changed ring are still to come, and ``views/`` holds release 1.0.1's
   views (P15, ring of before the change).
-* The router's reports without a shape (three in P23's first round) are
-  judged by sign-off's DRC only where its sampled windows reach them.
+* The router's reports without a shape (three in P23's first round, 163
+  in P24's third stage) are judged by sign-off's DRC only where its
+  sampled windows reach them. The router's last report kept the same 430
+  boxes in P24 after their nets had been routed again, so whether such a
+  report describes the database it comes with is not settled.
+* The third routed stage (commit 6e966aa) failed on P24: its global route
+  without congestion passes crowds the channel crossings. The detoured nets
+  need a route that neither detours nor crowds the crossings, or the
+  crossings need less logic at placement.
 * The incremental global route with congestion passes detours nets in the
   congested channels; the third stage routes them again once, but the two
   rounds before it still use those passes.

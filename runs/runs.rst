@@ -481,12 +481,12 @@ and DRC are given only where the stage produces them.
      - `ring handshakes <ring_handshakes.rst>`_
    * - P24
      - fbf_top
-     - third routed stage on P23 (commit 6e966aa): 93 detoured nets made again, 153 buffers split 77 long nets, 12 pins over slew in the stage's estimate; detailed route restarted after DRT-1231; its end is not recorded
+     - third routed stage on P23 (commit 6e966aa): 93 detoured nets made again, 153 buffers split 77 long nets, 12 pins over slew in the stage's estimate; detailed route failed with 430 violations (267 with shapes), 147 of them at one channel crossing
      -
      -
      - +10.0 (repair margin, every corner)
      -
-     -
+     - 430 (router)
      -
      - `ring handshakes <ring_handshakes.rst>`_
 

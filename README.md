@@ -21,7 +21,8 @@ P18 (files of commit 26458f5, not main's default flow), and for the ring's
 handshakes the function runs of commit 2a7dde9, the tile's rebuild P8-R
 (files of commit 1cab490), the top's run P19 (files of commit e4f94fb),
 runs P21 and P22 (files of commits 4a2ee96 to 8b29413), run P23 and its
-sign-off P23-S (files of commit d941f9c) and run P24 (commit 6e966aa).
+sign-off P23-S (files of commit d941f9c) and run P24 (files of commit
+6e966aa).
 `runs/runs.rst` lists every run, `runs/top_closure.rst` records the closure
 of the top, `runs/top_plan.rst` the planned flow and
 `runs/ring_handshakes.rst` the ring's change.
@@ -50,8 +51,9 @@ of the top, `runs/top_plan.rst` the planned flow and
   incremental global routes, and 84 long nets of the placement's buffers
   that the planned rounds never split. Main's top flow now ends with a
   third routed stage that routes the detoured nets again and splits the
-  long nets (commit 6e966aa); its first run (P24) had not reached sign-off
-  when this was written. The top that is signed off and in `views/` is
+  long nets (commit 6e966aa); on P23 (run P24) its global route without
+  congestion passes crowded the channel crossings, and its detailed route
+  failed with 430 violations. The top that is signed off and in `views/` is
   therefore still release 1.0's P15, built from the ring before the
   change; the top's sign-off, flat timing, own checks and views for the
   current RTL are open (`runs/ring_handshakes.rst`). The scan enable
