@@ -120,7 +120,7 @@ TOP_ECO ?= plan
 ifeq ($(TOP_FLOW),1.1)
 override TOP_ECO := plan
 endif
-TOP_ECO_ENV := $(if $(filter plan,$(TOP_ECO)),TOP_ECO=plan)
+TOP_ECO_ENV := $(if $(filter plan,$(TOP_ECO)),TOP_ECO=plan) $(if $(filter 1,$(TOP_FIX)),TOP_FIX=1)
 TOP_BUILD ?= $(BUILD)
 TOP := $(TOP_BUILD)/fbf_top
 TOP_RTL ?= $(call rtl_files,fbf_top)
@@ -199,7 +199,8 @@ $(TOP)/eco3_place.odb: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_COMMON) flow/fbf_t
 $(TOP)/eco3.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco3_route.log
 
-TOP_LAST_ECO := eco3
+# TOP_FIX=1 ends the planned rounds with the third stage; on P23 (run P24) it failed its detailed route.
+TOP_LAST_ECO := $(if $(filter 1,$(TOP_FIX)),eco3,eco2)
 else
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl flow/lib/eco_procs.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log

@@ -464,7 +464,9 @@ to P23's second round, on the extraction of that round, at 12 threads:
   database. That weakens the judgement of commit 7e30025 as much as it
   explains it, and it is listed under Open.
 
-P24 has no final database, so it was not signed off.
+P24 has no final database, so it was not signed off. The stage now runs
+only with ``TOP_FIX=1``, and main's default top flow ends with the two
+rounds, as in P23.
 
 Open
 ----

@@ -49,11 +49,12 @@ of the top, `runs/top_plan.rst` the planned flow and
   (latency 19) passed. The violators lie on 162 nets, 78 of them routed
   over twice their cells' span plus 40 um, most only since the rounds'
   incremental global routes, and 84 long nets of the placement's buffers
-  that the planned rounds never split. Main's top flow now ends with a
-  third routed stage that routes the detoured nets again and splits the
-  long nets (commit 6e966aa); on P23 (run P24) its global route without
-  congestion passes crowded the channel crossings, and its detailed route
-  failed with 430 violations. The top that is signed off and in `views/` is
+  that the planned rounds never split. A third routed stage that routes
+  the detoured nets again and splits the long nets (commit 6e966aa) runs
+  with `TOP_FIX=1`; on P23 (run P24) its global route without congestion
+  passes crowded the channel crossings, and its detailed route failed with
+  430 violations, so main's default top flow still ends with the two
+  rounds and rebuilds P23. The top that is signed off and in `views/` is
   therefore still release 1.0's P15, built from the ring before the
   change; the top's sign-off, flat timing, own checks and views for the
   current RTL are open (`runs/ring_handshakes.rst`). The scan enable
@@ -72,7 +73,8 @@ of the top, `runs/top_plan.rst` the planned flow and
 
 - **The planned top flow of release 1.1 has its first full layout, P18.**
   Main builds release 1.0's placement, tree and routes, then the planned
-  flow's two routed rounds and a third routed stage (`TOP_ECO=plan`);
+  flow's two routed rounds (`TOP_ECO=plan`, with `TOP_FIX=1` a third routed
+  stage);
   `make signoff` at this commit has not been run to its end with that
   flow (above). P19, the
   planned flow's first run from synthesis, is described above. `make TOP_FLOW=1.1
