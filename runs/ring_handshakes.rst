@@ -482,6 +482,13 @@ Open
   sampled windows reach them. The router's last report kept the same 430
   boxes in P24 after their nets had been routed again, so whether such a
   report describes the database it comes with is not settled.
+* The incremental global route of the routed stages starts from a database
+  read from disk. In a trial on P23's second-round database with only the
+  93 detoured nets made again, its congestion table gave a demand of 26,906
+  against 10,061,704 units of resource (0.27%) and no overflow, with 0 or 5
+  congestion passes alike, so it appears to count none of the routed
+  wires. A full global route in the same session before the incremental
+  one would give it the real usage; that was not tried.
 * The third routed stage (commit 6e966aa) failed on P24: its global route
   without congestion passes crowds the channel crossings. The detoured nets
   need a route that neither detours nor crowds the crossings, or the

@@ -218,6 +218,7 @@ of release 1.0.1, 15.5 minutes on 6 cores from clean clones of commits
 80676d5 and 5b81390, 15.9 minutes on 9 cores (CPUs 6 to 14) from a
 clean clone of commit d6b17f0, with the changed ring, 17.7 minutes on 3
 cores (CPUs 12 to 14, beside a top flow run) from a clean clone of commit
-ce39a29, and 20.3 minutes on the same 3 cores, beside a top flow run, from
-a clean clone of commit 6e966aa: 8 passed, 0 failed each time. The later
-commits change documents and records.
+ce39a29, 20.3 minutes on the same 3 cores, beside a top flow run, from a
+clean clone of commit 6e966aa, and 12.5 minutes on 9 cores (CPUs 0 to 8)
+from a clean clone of commit 365c91d: 8 passed, 0 failed each time. The
+later commits change documents and records.
