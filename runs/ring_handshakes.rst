@@ -487,8 +487,13 @@ Open
   93 detoured nets made again, its congestion table gave a demand of 26,906
   against 10,061,704 units of resource (0.27%) and no overflow, with 0 or 5
   congestion passes alike, so it appears to count none of the routed
-  wires. A full global route in the same session before the incremental
-  one would give it the real usage; that was not tried.
+  wires. A full ``global_route`` on the same database, before the
+  incremental one, took 6 s and routed 0 um, since every net had its
+  wires, and left the resources at 10,061,704 units, so it gives the
+  incremental route no usage either. The routed wires would have to enter
+  the global router's grid some other way (as blockages, or by reading
+  the detailed route's guides), or the rounds would have to route their
+  changed nets without it.
 * The third routed stage (commit 6e966aa) failed on P24: its global route
   without congestion passes crowds the channel crossings. The detoured nets
   need a route that neither detours nor crowds the crossings, or the
