@@ -45,8 +45,8 @@ of the top, `runs/top_plan.rst` the planned flow and
   sign-off P23-S ended `SIGNOFF FAIL fbf_top (not signed off): 28 passed;
   failed: slack, electrical`: 231 pins over the slew limit and 8 over the
   capacitance limit at SS, and setup -285.5 ps at SS on 2 endpoints. Hold
-  (+2.4 ps), DRC, LVS, IR drop, the clocks and the gate simulation
-  (latency 19) passed. The violators lie on 162 nets, 78 of them routed
+  (+2.4 ps), DRC (370 of the die's 1,849 windows), LVS, IR drop, the
+  clocks and the gate simulation (latency 19) passed. The violators lie on 162 nets, 78 of them routed
   over twice their cells' span plus 40 um, most only since the rounds'
   incremental global routes, and 84 long nets of the placement's buffers
   that the planned rounds never split. A third routed stage that routes
@@ -54,7 +54,8 @@ of the top, `runs/top_plan.rst` the planned flow and
   with `TOP_FIX=1`; on P23 (run P24) its global route without congestion
   passes crowded the channel crossings, and its detailed route failed with
   430 violations, so main's default top flow still ends with the two
-  rounds and rebuilds P23. The top that is signed off and in `views/` is
+  rounds and rebuilds P23 (with `THREADS=10` through the detailed route
+  and 12 for the rounds, the counts that P21 and P23 ran at). The top that is signed off and in `views/` is
   therefore still release 1.0's P15, built from the ring before the
   change; the top's sign-off, flat timing, own checks and views for the
   current RTL are open (`runs/ring_handshakes.rst`). The scan enable
