@@ -199,8 +199,23 @@ $(TOP)/eco3_place.odb: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_COMMON) flow/fbf_t
 $(TOP)/eco3.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco3_route.log
 
-# TOP_FIX=1 ends the planned rounds with the third stage; on P23 (run P24) it failed its detailed route.
-TOP_LAST_ECO := $(if $(filter 1,$(TOP_FIX)),eco3,eco2)
+# The third stage's own detailed route (eco3.odb) failed on P23 (run P24). TOP_FIX=1 instead routes the whole design
+# again on the third stage's placement, globally and then in detail, every signal net but the clock's.
+$(TOP)/eco4_place.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_again_global.tcl flow/lib/eco_procs.tcl $(TOP_SDC)
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_PREVIOUS=eco3_place ECO_TAG=eco4 $(OPENROAD) flow/lib/route_again_global.tcl 2>&1 \
+	  | tee $(TOP)/logs/9_eco4_place.log
+
+$(TOP)/eco4.odb: $(TOP)/eco4_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=4 ECO_ROUTE_PASSES=64 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 \
+	  | tee $(TOP)/logs/9_eco4_route.log
+
+$(TOP)/eco4.spef: $(TOP)/eco4.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco4 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco4.log
+
+# Trials on P25 (eco4), run by hand and recorded in runs/ring_handshakes.rst (Top, runs P25 to P27), none of them
+# signed off: route_eco_guided.tcl (guide boxes instead of a global route), route_again_global.tcl with
+# ECO_REBUFFER_WIRE_UM (long nets buffered again, then all routed again) and route_eco_size.tcl (drivers sized up).
+TOP_LAST_ECO := $(if $(filter 1,$(TOP_FIX)),eco4,eco2)
 else
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl flow/lib/eco_procs.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log
@@ -460,6 +475,12 @@ signoff:
 	tail -n 40 build/signoff/fbf_top.log; \
 	$(MAKE) -k -j 4 flat-timing scan-shift four-state targets || status=1; \
 	exit $$status
+
+# Timing and electrical reports of one stage of the top, to judge it before the next: make stage-timing STAGE=eco4
+# (its SPEF at SS, TT and FF), or PARASITICS=global on a stage that holds a global route (SS only).
+.PHONY: stage-timing
+stage-timing:
+	$(TOP_ENV) $(TOP_ECO_ENV) STAGE=$(STAGE) PARASITICS=$(or $(PARASITICS),spef) $(OPENROAD) scripts/stage_timing.tcl
 
 # CONTINUOUS INTEGRATION
 # The test command: model self-check, function checks of both levels, the tile through global placement and the

@@ -167,6 +167,11 @@ proc eco3_settings {summary} {
 set eco4_split_distance 50.0
 set eco4_split_segment 40.0
 set eco4_split_cell BUFx4f_ASAP7_75t_L
+# The box guides of route_eco_guided.tcl reach this far beyond a net's pins: about five gcells, room for a jog round
+# a full gcell but not for a detour
+set eco_guide_margin_um 3.0
+# route_eco_size.tcl gives a driver over the slew limit at least this many times its drive
+set eco_size_factor 3
 
 # FIFTH ROUTED ECO ROUND
 # The fourth round routed again, beside its new buffers, a net that had met the slew limit: one pin of run P12 at

@@ -464,6 +464,10 @@ proc upsize_slow_drivers {corner factor dont_use tag summary} {
   set resized 0
   dict for {inst_name why} $drivers {
     set inst [$block findInst $inst_name]
+    # Timing prints brackets without the escapes that the database keeps.
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "upsize_slow_drivers: no cell $inst_name"
     }
@@ -510,7 +514,7 @@ proc upsize_slow_drivers {corner factor dont_use tag summary} {
       puts $summary "$tag: driver $inst_name ($master) of $why has no stronger equivalent, left as it is"
       continue
     }
-    replace_cell $inst_name $best
+    replace_cell [$inst getName] $best
     incr resized
     puts $summary "$tag: driver $inst_name of $why resized from $master to $best"
   }
@@ -668,4 +672,112 @@ proc rebuild_detoured_nets {factor slack_um summary} {
     }
   }
   return [llength $detoured]
+}
+
+# Guides for the detailed router, without a global route, for every signal net that has no wire: the box round the
+# net's pins, widened by margin_um on each side, on every layer from min_layer to max_layer (the clock's layers for a
+# clock net), and a box round each pin on the pin's own layers. The incremental global route counts none of the routed
+# wires as demand after a database is read (run P24), so its guides sent the nets that a routed ECO changed round
+# crossings that were already full; within a box round its pins a net cannot detour further than the box. Returns
+# the number of nets given guides.
+proc box_guides_for_unrouted {margin_um signal_layers clock_layers} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "box_guides_for_unrouted: the database has no gcell grid"
+  }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set layer_ranges {}
+  foreach {kind range} [list SIGNAL $signal_layers CLOCK $clock_layers] {
+    lassign [split $range -] low high
+    set low_level [[$tech findLayer $low] getRoutingLevel]
+    set high_level [[$tech findLayer $high] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if {$level >= $low_level && $level <= $high_level} {
+        lappend layers $layer
+      }
+    }
+    dict set layer_ranges $kind $layers
+  }
+  set guided 0
+  foreach net [signal_nets] {
+    if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set pin_layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set layer [$geometry getTechLayer]
+          if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+          dict set pin_layers [$layer getName] $layer
+        }
+      }
+      dict for {name layer} $pin_layers {
+        lappend pin_boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend pin_boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if {![llength $pin_boxes]} {
+      error "box_guides_for_unrouted: net [$net getName] has no pin shape"
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap p $pin_boxes {lindex $p 1}]]
+    set y0 [tcl::mathfunc::min {*}[lmap p $pin_boxes {lindex $p 2}]]
+    set x1 [tcl::mathfunc::max {*}[lmap p $pin_boxes {lindex $p 3}]]
+    set y1 [tcl::mathfunc::max {*}[lmap p $pin_boxes {lindex $p 4}]]
+    set box [gcell_box $xs $ys $die [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    set layers [dict get $layer_ranges [expr {[$net getSigType] eq "CLOCK" ? "CLOCK" : "SIGNAL"}]]
+    set top_level [[lindex $layers end] getRoutingLevel]
+    foreach layer $layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+    }
+    # Each pin's own layer, and every layer between it and the net's lowest, round the pin
+    set low_level [[lindex $layers 0] getRoutingLevel]
+    foreach pin $pin_boxes {
+      lassign $pin layer px0 py0 px1 py1
+      set pin_box [gcell_box $xs $ys $die $px0 $py0 $px1 $py1]
+      for {set level [$layer getRoutingLevel]} {$level < $low_level} {incr level} {
+        set pin_layer [$tech findRoutingLayer $level]
+        odb::dbGuide_create $net $pin_layer $pin_layer [odb::new_Rect {*}$pin_box] 0
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$pin_box] 0
+      }
+    }
+    incr guided
+  }
+  return $guided
+}
+
+# The smallest box on the gcell grid that holds the given box, within the die
+proc gcell_box {xs ys die x0 y0 x1 y1} {
+  set x0 [expr {max($x0, [$die xMin])}]
+  set y0 [expr {max($y0, [$die yMin])}]
+  set x1 [expr {min($x1, [$die xMax])}]
+  set y1 [expr {min($y1, [$die yMax])}]
+  set i [expr {max(0, [lsearch -sorted -integer -bisect $xs $x0])}]
+  set j [expr {max(0, [lsearch -sorted -integer -bisect $ys $y0])}]
+  set gx0 [lindex $xs $i]
+  set gy0 [lindex $ys $j]
+  set i [lsearch -sorted -integer -bisect $xs [expr {$x1 - 1}]]
+  set j [lsearch -sorted -integer -bisect $ys [expr {$y1 - 1}]]
+  set gx1 [expr {$i + 1 < [llength $xs] ? [lindex $xs [expr {$i + 1}]] : [$die xMax]}]
+  set gy1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
+  return [list $gx0 $gy0 $gx1 $gy1]
 }
