@@ -199,11 +199,13 @@ $(TOP)/eco3_place.odb: $(TOP)/eco2.odb $(TOP)/eco2.spef $(TOP_COMMON) flow/fbf_t
 $(TOP)/eco3.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=3 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco3_route.log
 
-# The third stage's own detailed route (eco3.odb) failed on P23 (run P24). TOP_FIX=1 instead routes the whole design
-# again on the third stage's placement, globally and then in detail, every signal net but the clock's.
+# The third stage's own detailed route (eco3.odb) failed on P23 (run P24). TOP_FIX=1 instead places the third stage's
+# split buffers again in signal order and routes the whole design again on that placement, every signal net but the
+# clock's, globally with layer adjustments of 0.10 and then in detail (run P28; with the level's 0.25 and the split
+# buffers where they were, run P25 kept 240 pins over the slew limit).
 $(TOP)/eco4_place.odb: $(TOP)/eco3_place.odb $(TOP_COMMON) flow/lib/route_again_global.tcl flow/lib/eco_procs.tcl $(TOP_SDC)
-	$(TOP_ENV) $(TOP_ECO_ENV) ECO_PREVIOUS=eco3_place ECO_TAG=eco4 $(OPENROAD) flow/lib/route_again_global.tcl 2>&1 \
-	  | tee $(TOP)/logs/9_eco4_place.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_PREVIOUS=eco3_place ECO_TAG=eco4 ECO_STRAIGHTEN_SPLITS=1 ECO_GRT_ADJUST=0.10 $(OPENROAD) \
+	  flow/lib/route_again_global.tcl 2>&1 | tee $(TOP)/logs/9_eco4_place.log
 
 $(TOP)/eco4.odb: $(TOP)/eco4_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=4 ECO_ROUTE_PASSES=64 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 \
@@ -212,9 +214,10 @@ $(TOP)/eco4.odb: $(TOP)/eco4_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.t
 $(TOP)/eco4.spef: $(TOP)/eco4.odb $(TOP_COMMON) flow/lib/route_extract.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco4 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco4.log
 
-# Trials on P25 (eco4), run by hand and recorded in runs/ring_handshakes.rst (Top, runs P25 to P27), none of them
-# signed off: route_eco_guided.tcl (guide boxes instead of a global route), route_again_global.tcl with
-# ECO_REBUFFER_WIRE_UM (long nets buffered again, then all routed again) and route_eco_size.tcl (drivers sized up).
+# Trials run by hand and recorded in runs/ring_handshakes.rst (Top, runs P25 to P29), none of them signed off:
+# route_eco_guided.tcl (guide boxes instead of a global route), route_again_global.tcl with ECO_REBUFFER_WIRE_UM (long
+# nets buffered again, then all routed again) or with ECO_SPLIT_SLOW=1 (nets over the slew limit split, then all
+# routed again), and route_eco_size.tcl (drivers sized up).
 TOP_LAST_ECO := $(if $(filter 1,$(TOP_FIX)),eco4,eco2)
 else
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl flow/lib/eco_procs.tcl $(TOP_SDC)

@@ -805,7 +805,8 @@ The top's layout, netlist and views (P15) predate the change of the ring's
 handshakes in commit 2a7dde9. The first layout of the top with the current
 RTL (P23) reached GDS, and its sign-off run failed on slew, capacitance and
 setup at SS (run record *Ring handshakes and the top's new layout*,
-section Top, run P23), so it is not handed off. In P15's ring, after a setting is written during
+section Top, run P23), so it is not handed off. Later layouts of it (P25
+to P29, same record) have not met the slew limit at SS either. In P15's ring, after a setting is written during
 a core reset, bursts in the first 120 or so cycles after the release take
 the setting of before the write, while the ring reads back the new one with
 ``loaded`` at 1. P15's status

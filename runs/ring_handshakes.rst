@@ -7,10 +7,10 @@ core reset no longer stops the status transfer, and the core drops its
 status request while the ring side is in reset. The ring sits in the top
 only, so the tile's layout stands and the top needs a new layout. This
 record covers the function runs of the change, the tile's sign-off at this
-commit and runs P19 to P22, the layouts of the changed top so far. None of
-them has reached a final database yet, so the top that is signed off and
-handed off in ``views/`` is still release 1.0's P15, built from the ring of
-before the change.
+commit and runs P19 to P27, the layouts of the changed top so far. Only
+P23 reached a final database, and its sign-off failed, so the top that is
+signed off and handed off in ``views/`` is still release 1.0's P15, built
+from the ring of before the change.
 
 Function
 --------
@@ -468,6 +468,149 @@ P24 has no final database, so it was not signed off. The stage now runs
 only with ``TOP_FIX=1``, and main's default top flow ends with the two
 rounds, as in P23.
 
+Top, runs P25 to P29
+--------------------
+
+The runs below start from P24's placement and repairs (``eco3_place.odb``:
+P23, then the third stage's 93 nets made again, 153 split buffers, 8 repair
+buffers and 107 hold buffers). They ran at the threads given, on the files
+of the commit that adds ``flow/lib/route_again_global.tcl``. Their timing
+and electrical figures are the flow's own, from ``scripts/stage_timing.tcl``
+(``make stage-timing STAGE=...``) on the stage's extraction at SS, TT and FF
+or, with ``PARASITICS=global``, on its global route at SS; none of these
+runs was signed off.
+
+**P25, the whole design routed again** (``TOP_FIX=1``, stages ``eco4_place``
+and ``eco4``, 12 threads). The wires of 41,624 signal nets were destroyed and
+the 950 clock nets kept theirs, so that the centring stays as measured. The
+global route with the first route's 20 congestion passes took 19 min 20 s
+and ended with 125 units of overflow (70 of them on M6) and 1,488,718 um of
+wire. The detailed route went from 17,328 violations to 1,364, 668, 21, 7,
+6, 6 and 0 in eight passes (20 min 37 s, 541,336 vias). On its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup worst
+     - hold worst
+     - pins over slew or capacitance
+   * - SS
+     - -396.7 ps
+     - +24.2 ps
+     - 241 (240 slew, 1 capacitance)
+   * - TT
+     - -182.4 ps
+     - +10.1 ps
+     - 100
+   * - FF
+     - -45.0 ps
+     - -0.2 ps
+     - 67
+
+The worst setup path runs from ``u_input_stage.port_data[209]_reg`` to tile
+6's ``sample_data[17]`` through eight buffers, each driving 37 to 45 fF.
+The 240 slew pins lie on 186 nets of 70 to 180 um span, routed 100 to 400
+um; 22 of them are routed over twice their span plus 40 um, 18 of those
+not so in P23. The global route's own estimate of the same stage
+(``PARASITICS=global`` on ``eco4_place``) read -416.4 ps and 210 pins, close
+to the extraction, so the global route is a fair place to judge these
+trials.
+
+**The global router counts the routed wires.** A full ``global_route`` on
+P25's routed database found every net routed and gave 1,448,009 original
+resource units on M2 and 10,054,414 derated units in all; with only the
+clock nets routed (P25's global route) the same placement had 1,892,649 and
+12,477,961. The routed wires enter as blocked tracks, not as demand, which
+is why the trial on P23 read a demand of 0.27%. The channel crossings are
+full of routed wires, so the changed nets of a routed round can only detour
+(with congestion passes, P23) or overflow (without, P24).
+
+**P25-G, a routed repair with guide boxes** (``route_eco_guided.tcl`` on
+P25's extraction, 12 threads). ``split_slow_long_nets`` inserted 355
+buffers, ``repair_design`` 109 buffers in 193 nets and resized 24 cells,
+setup repair resized 79 cells for 7 endpoints and hold repair inserted 159
+buffers for 146 endpoints; the stage's estimate was setup +0.2 ps at SS and
+27 pins over the slew limit. The 1,106 changed nets and the 6,211 beside
+new or resized cells lost their wires and got, in place of a global route,
+a guide on every layer from M2 to M7 over the box round their pins widened
+by 3 um (``box_guides_for_unrouted``). The detailed route's first pass took
+23 minutes and left 530,056 violations and 864,318 vias (P25: 17,328 and
+541,336): within such boxes the router stacked vias and crossed other nets
+on every layer. The run was stopped there.
+
+**Full global routes of P25-G's placement** (``route_again_global.tcl``, 4
+threads each). With the level's layer adjustments the overflow rose to
+2,305 units (M6 1,789), with ``-critical_nets_percentage 30`` to 2,243, and
+with adjustments of 0.10 in place of 0.25 it stayed at 139. Their
+estimates at SS read 345, 369 and 225 pins over the slew or capacitance
+limit and setup -1,326.5, -1,078.0 and -1,221.0 ps. ``split_slow_long_nets``
+chains its buffers from the driver to the one nearest the loads and back
+(run P12's order), and with P24's and P25-G's splits on one net the path
+from ``port_data[209]`` to tile 6 ran through 13 buffers.
+
+**P26a and P26b, long nets buffered again** (``route_again_global.tcl`` with
+``ECO_REBUFFER_WIRE_UM`` on P25's extraction, 4 threads). The 153 split
+buffers of P24 were removed, ``repair_design`` buffered every net longer than
+100 um (P26a: 3,082 nets, 3,324 buffers) or 70 um (P26b: 6,527 nets, 6,924
+buffers), setup repair found no endpoint to mend and hold repair inserted
+187 buffers. P26a's estimate before routing was setup +79.7 ps at SS and 56
+pins over the slew limit. The global routes then ended with 1,629 (P26a)
+and 3,104 (P26b) units of overflow, most of it on M6, and read 312 and 244
+pins over the limits and setup -42.7 and -83.6 ps at SS. The added buffers
+crowd the channels, and the detours they cause undo them. Neither was
+routed in detail.
+
+**P27, a routed repair by sizing** (``route_eco_size.tcl`` on P25's
+extraction, 8 threads). The 186 nets over the slew limit lost their guides
+first: with guides on every net the resizer took its parasitics from the
+global router and stopped with RSZ-0074 (net19279), and without an
+incremental global route started, the first resize crashed in the router's
+callback (signal 11 in ``addDirtyNet``). ``upsize_slow_drivers`` gave 162
+drivers at least three times their drive, ``repair_design`` inserted 126
+buffers in 242 nets, setup repair by resizing and threshold swaps only (293
+cells) left 12 endpoints short, and hold repair inserted 159 buffers. The
+estimate after the repairs read setup -183.3 ps and 70 pins over the slew
+limit at SS. 900 changed nets and 4,888 beside them lost their wires; the
+detailed route was stopped in its first pass to free the cores for P28.
+
+**P28, split chains in signal order and a route with more capacity**
+(``route_again_global.tcl`` with ``ECO_STRAIGHTEN_SPLITS=1`` on P24's
+placement, global route at 3 threads, detailed route at 11).
+``straighten_split_chains`` placed P24's 153 split buffers again in signal
+order (the chain of the path above now runs at x = 13, 44, 75, 107, 142,
+178 and 214 um). With the level's layer adjustments of 0.25 the global
+route ended with 62 units of overflow and read 311 pins over the limits
+and setup +9.4 ps at SS; with 0.10 on M2 to M5 (``ECO_GRT_ADJUST=0.10``) it
+took 7 min 30 s, ended with no overflow and 1,419,121 um of wire, and read
+115 pins and setup +87.6 ps. The detailed route of the latter went from
+21,683 violations to 2,906, 1,758, 267, 103, 42, 6 and 0 (29 min 28 s,
+1,345,397 um, 534,303 vias). On its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup worst
+     - hold worst
+     - pins over slew or capacitance
+   * - SS
+     - +57.1 ps
+     - +27.8 ps
+     - 174
+   * - TT
+     - +190.1 ps
+     - +11.5 ps
+     - 42
+   * - FF
+     - +266.6 ps
+     - -1.5 ps
+     - 24
+
+Setup is met at every corner in the flow's own timing, for the first time
+with the changed ring. The slew limit is not, and P28 was not signed off.
+``TOP_FIX=1`` builds P28's recipe (stages ``eco4_place`` and ``eco4``).
+
 Open
 ----
 
@@ -482,18 +625,13 @@ Open
   sampled windows reach them. The router's last report kept the same 430
   boxes in P24 after their nets had been routed again, so whether such a
   report describes the database it comes with is not settled.
-* The incremental global route of the routed stages starts from a database
-  read from disk. In a trial on P23's second-round database with only the
-  93 detoured nets made again, its congestion table gave a demand of 26,906
-  against 10,061,704 units of resource (0.27%) and no overflow, with 0 or 5
-  congestion passes alike, so it appears to count none of the routed
-  wires. A full ``global_route`` on the same database, before the
-  incremental one, took 6 s and routed 0 um, since every net had its
-  wires, and left the resources at 10,061,704 units, so it gives the
-  incremental route no usage either. The routed wires would have to enter
-  the global router's grid some other way (as blockages, or by reading
-  the detailed route's guides), or the rounds would have to route their
-  changed nets without it.
+* An earlier entry of this list said that the incremental global route
+  counts none of the routed wires. That was wrong: they enter as blocked
+  tracks, not as demand (section Top, runs P25 to P29). The channel
+  crossings are full, so a routed round's changed nets detour or overflow
+  there, and no routed repair tried so far (P23's rounds, P24, P25-G, P27)
+  nor a new route of the whole design (P25, P26, P28, P29) left the top
+  within the slew limit at SS.
 * The third routed stage (commit 6e966aa) failed on P24: its global route
   without congestion passes crowds the channel crossings. The detoured nets
   need a route that neither detours nor crowds the crossings, or the

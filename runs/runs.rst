@@ -489,6 +489,56 @@ and DRC are given only where the stage produces them.
      - 430 (router)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P25
+     - fbf_top
+     - P24's placement and repairs with every signal net but the clock's routed again (global route with congestion passes, then detailed route); 240 pins over slew at SS on 186 nets (flow's own timing on the extraction)
+     - -396.7
+     -
+     - -0.2 (FF)
+     - 125
+     - 0 (router)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P25-G
+     - fbf_top
+     - routed repair on P25 with guide boxes in place of a global route; stopped after the first detailed pass at 530,056 violations
+     - +0.2 (repair estimate)
+     -
+     -
+     -
+     - 530,056 (router, first pass)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P26a, P26b
+     - fbf_top
+     - global route again after buffering every net over 100 um or 70 um on P25's extraction; judged on the global route (312 and 244 pins over the limits) and not routed in detail
+     - -42.7, -83.6 (global route)
+     -
+     -
+     - 1,629, 3,104
+     -
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P27
+     - fbf_top
+     - routed repair by sizing on P25 (162 drivers up, 126 buffers, setup by resizing only); estimate -183.3 ps and 70 pins over slew at SS; detailed route stopped in its first pass
+     - -183.3 (repair estimate)
+     -
+     -
+     -
+     -
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P28
+     - fbf_top
+     - P24's placement with its split buffers in signal order, every signal net but the clock's routed again with layer adjustments of 0.10; 174 pins over slew at SS (flow's own timing on the extraction)
+     - +57.1
+     -
+     - -1.5 (FF)
+     - 0
+     - 0 (router)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

@@ -781,3 +781,104 @@ proc gcell_box {xs ys die x0 y0 x1 y1} {
   set gy1 [expr {$j + 1 < [llength $ys] ? [lindex $ys [expr {$j + 1}]] : [$die yMax]}]
   return [list $gx0 $gy0 $gx1 $gy1]
 }
+
+# split_slow_long_nets inserts its buffers in run P12's order: the chain runs from the driver to the buffer nearest the
+# loads, back to the one nearest the driver and on to the loads. On P25 the path from port_data[209] to tile 6 so
+# crossed x = 13, 105, 13, 107, 205, 114 and 214 um for 207 um between its ends. Each chain of buffers named
+# PREFIX_split_N, followed from the driver of its first buffer's input to the loads of its last buffer's output, is
+# placed again evenly on the straight line between the two, in signal order. The netlist does not change. Only the
+# chains' buffers move, and the caller legalizes them. Returns the number of buffers moved.
+proc straighten_split_chains {} {
+  set block [ord::get_db_block]
+  set is_split {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco\d+_split_\d+$} [$inst getName]]} {
+      dict set is_split [$inst getName] $inst
+    }
+  }
+  set moved 0
+  dict for {name inst} $is_split {
+    # A chain starts at a split buffer whose input is not driven by another split buffer.
+    set input [input_net_of $inst]
+    set driver [net_driver_iterm $input]
+    if {$driver ne "NULL" && [dict exists $is_split [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    while {1} {
+      set output [output_net_of [lindex $chain end]]
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 1 && [dict exists $is_split [[[lindex $loads 0] getInst] getName]]} {
+        lappend chain [[lindex $loads 0] getInst]
+      } else {
+        break
+      }
+    }
+    if {$driver ne "NULL"} {
+      lassign [iterm_centre $driver] dx dy
+    } elseif {[llength [$input getBTerms]]} {
+      set box [[lindex [$input getBTerms] 0] getBBox]
+      set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    } else {
+      error "straighten_split_chains: [$inst getName] has no driver"
+    }
+    set sx 0.0; set sy 0.0; set count 0
+    foreach iterm [[output_net_of [lindex $chain end]] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [iterm_centre $iterm] x y
+      set sx [expr {$sx + $x}]; set sy [expr {$sy + $y}]; incr count
+    }
+    foreach bterm [[output_net_of [lindex $chain end]] getBTerms] {
+      set box [$bterm getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {!$count} {
+      error "straighten_split_chains: the chain from [$inst getName] has no loads"
+    }
+    set lx [expr {$sx / $count}]; set ly [expr {$sy / $count}]
+    set k [llength $chain]
+    for {set i 0} {$i < $k} {incr i} {
+      set buffer [lindex $chain $i]
+      set box [$buffer getBBox]
+      set x [expr {round($dx + ($lx - $dx) * ($i + 1) / ($k + 1.0) - [$box getDX] / 2.0)}]
+      set y [expr {round($dy + ($ly - $dy) * ($i + 1) / ($k + 1.0) - [$box getDY] / 2.0)}]
+      $buffer setPlacementStatus PLACED
+      $buffer setLocation $x $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
+proc input_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "input_net_of: [$inst getName] has no input net"
+}
+
+proc output_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "output_net_of: [$inst getName] has no output net"
+}
+
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}

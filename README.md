@@ -21,8 +21,9 @@ P18 (files of commit 26458f5, not main's default flow), and for the ring's
 handshakes the function runs of commit 2a7dde9, the tile's rebuild P8-R
 (files of commit 1cab490), the top's run P19 (files of commit e4f94fb),
 runs P21 and P22 (files of commits 4a2ee96 to 8b29413), run P23 and its
-sign-off P23-S (files of commit d941f9c) and run P24 (files of commit
-6e966aa).
+sign-off P23-S (files of commit d941f9c), run P24 (files of commit
+6e966aa) and runs P25 to P29 (files of commits 36a022f and the one that
+adds `straighten_split_chains`).
 `runs/runs.rst` lists every run, `runs/top_closure.rst` records the closure
 of the top, `runs/top_plan.rst` the planned flow and
 `runs/ring_handshakes.rst` the ring's change.
@@ -53,8 +54,20 @@ of the top, `runs/top_plan.rst` the planned flow and
   the detoured nets again and splits the long nets (commit 6e966aa) runs
   with `TOP_FIX=1`; on P23 (run P24) its global route without congestion
   passes crowded the channel crossings, and its detailed route failed with
-  430 violations, so main's default top flow still ends with the two
-  rounds and rebuilds P23 (with `THREADS=10` through the detailed route
+  430 violations. With `TOP_FIX=1` the flow now places that stage's split
+  buffers again in signal order (they had zigzagged: one path crossed 600
+  um of wire for 207 um between its ends) and routes every signal net but
+  the clock's again, globally with layer adjustments of 0.10 in place of
+  0.25, then in detail. On P24's placement (run P28) the global route had
+  no overflow, the detailed route ended clean, and the flow's own timing
+  on the extraction reads setup +57.1 ps at SS and hold -1.5 ps at FF, but
+  174 pins over the slew limit at SS; P28 was not signed off. The global
+  router counts the routed wires as blocked tracks, so the channel
+  crossings are full: the routed repairs tried on the same design (guide
+  boxes, buffering long nets again, sizing drivers up: P25 to P27)
+  detoured, overflowed or fell short (`runs/ring_handshakes.rst`, Top,
+  runs P25 to P29). Main's default top flow therefore still ends with the
+  two rounds and rebuilds P23 (with `THREADS=10` through the detailed route
   and 12 for the rounds, the counts that P21 and P23 ran at). The top that is signed off and in `views/` is
   therefore still release 1.0's P15, built from the ring before the
   change; the top's sign-off, flat timing, own checks and views for the
