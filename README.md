@@ -22,8 +22,7 @@ handshakes the function runs of commit 2a7dde9, the tile's rebuild P8-R
 (files of commit 1cab490), the top's run P19 (files of commit e4f94fb),
 runs P21 and P22 (files of commits 4a2ee96 to 8b29413), run P23 and its
 sign-off P23-S (files of commit d941f9c), run P24 (files of commit
-6e966aa) and runs P25 to P29 (files of commits 36a022f and the one that
-adds `straighten_split_chains`).
+6e966aa) and runs P25 to P29 (files of commits 36a022f and 959a2a3).
 `runs/runs.rst` lists every run, `runs/top_closure.rst` records the closure
 of the top, `runs/top_plan.rst` the planned flow and
 `runs/ring_handshakes.rst` the ring's change.
@@ -64,7 +63,7 @@ of the top, `runs/top_plan.rst` the planned flow and
   174 pins over the slew limit at SS; P28 was not signed off. The global
   router counts the routed wires as blocked tracks, so the channel
   crossings are full: the routed repairs tried on the same design (guide
-  boxes, buffering long nets again, sizing drivers up: P25 to P27)
+  boxes, buffering long nets again, sizing drivers up: P25-G to P27)
   detoured, overflowed or fell short (`runs/ring_handshakes.rst`, Top,
   runs P25 to P29). Main's default top flow therefore still ends with the
   two rounds and rebuilds P23 (with `THREADS=10` through the detailed route
