@@ -608,7 +608,8 @@ took 7 min 30 s, ended with no overflow and 1,419,121 um of wire, and read
      - 24
 
 Setup is met at every corner in the flow's own timing, for the first time
-with the changed ring. The slew limit is not, and P28 was not signed off.
+with the changed ring (``p28_stage_timing.txt``; layout picture
+``fbf_top_route_p28.png``). The slew limit is not, and P28 was not signed off.
 ``TOP_FIX=1`` builds P28's recipe (stages ``eco4_place`` and ``eco4``).
 
 Open
