@@ -612,6 +612,23 @@ with the changed ring (``p28_stage_timing.txt``; layout picture
 ``fbf_top_route_p28.png``). The slew limit is not, and P28 was not signed off.
 ``TOP_FIX=1`` builds P28's recipe (stages ``eco4_place`` and ``eco4``).
 
+**P29, P28's slow nets split and everything routed again**
+(``route_again_global.tcl`` with ``ECO_SPLIT_SLOW=1``,
+``ECO_STRAIGHTEN_SPLITS=1`` and ``ECO_GRT_ADJUST=0.10`` on P28's
+extraction, 12 threads). ``split_slow_long_nets`` inserted 163 buffers,
+``repair_design`` 105 buffers in 187 nets (21 cells resized), setup repair
+found nothing to mend and hold repair inserted 176 buffers for 170
+endpoints; 316 split buffers were then placed in signal order. The stage's
+estimate before routing read setup +87.0 ps and 30 pins over the slew limit
+at SS. The global route (11 min 17 s) had no overflow and read 116 pins and
+setup +82.8 ps; the detailed route went from 21,653 violations to 0 in 15
+passes (28 min 46 s, 1,352,723 um, 537,216 vias). On its extraction setup
+reads -5.1 ps at SS, +125.2 ps at TT and +202.6 ps at FF, hold +24.5, +14.2
+and -0.2 ps, and 166, 79 and 51 pins are over the slew or capacitance
+limit. Routing the whole design again moves the detours to other nets:
+P28 had 174 such pins at SS and P29 166, so repeating the step does not
+converge. P29 was not signed off.
+
 Open
 ----
 
@@ -633,6 +650,14 @@ Open
   there, and no routed repair tried so far (P23's rounds, P24, P25-G, P27)
   nor a new route of the whole design (P25, P26, P28, P29) left the top
   within the slew limit at SS.
+* P28 is the best top with the changed ring so far (setup met at every
+  corner in the flow's own timing, hold -1.5 ps at FF, 174 pins over the
+  slew limit at SS) and was not signed off. Untried on it: routed repair
+  rounds whose incremental global route uses the adjustments of 0.10 that
+  cleared P28's overflow, and split buffers inserted in signal order
+  rather than moved there afterwards.
+* Every global-route estimate above read hold near -19 ps at SS where the
+  extractions read +24 to +28 ps; the estimate was not used for hold.
 * The third routed stage (commit 6e966aa) failed on P24: its global route
   without congestion passes crowds the channel crossings. The detoured nets
   need a route that neither detours nor crowds the crossings, or the

@@ -539,6 +539,16 @@ and DRC are given only where the stage produces them.
      - 0 (router)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P29
+     - fbf_top
+     - P28's slow nets split and repaired on its extraction, split chains in signal order, every signal net but the clock's routed again (adjustments 0.10); 166 pins over slew at SS (flow's own timing on the extraction)
+     - -5.1
+     -
+     - -0.2 (FF)
+     - 0
+     - 0 (router)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 
