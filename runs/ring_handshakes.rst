@@ -609,7 +609,17 @@ took 7 min 30 s, ended with no overflow and 1,419,121 um of wire, and read
 
 Setup is met at every corner in the flow's own timing, for the first time
 with the changed ring (``p28_stage_timing.txt``; layout picture
-``fbf_top_route_p28.png``). The slew limit is not, and P28 was not signed off.
+``fbf_top_route_p28.png``). The slew limit is not, and P28 was not signed
+off. P28's final stage and GDS (``TOP_FIX=1``, ``final.tcl``) were judged
+by ``signoff run signoff/fbf_top.toml -j 8 --only slack,electrical,clocks``
+(P28-S, 8 threads; with ``--only`` no sign-off): ``SIGNOFF FAIL fbf_top
+(not signed off): 1 passed; failed: slack, electrical``. Setup +57.6 ps;
+hold -1.5 ps at FF on one endpoint of 22,182 (scan path
+``u_exchange.middle[2176]_reg/QN`` to ``u_exchange.middle[879]_reg/SI``);
+173 pins over the slew limit at SS (worst ``place15277/A``, 0.764 ns), 41
+at TT and 23 at FF, and one over capacitance (``_22850_/Y``, 50.2 fF against
+46.08); the clocks group passed, 16 of 16 items. These agree with the
+flow's own figures above.
 ``TOP_FIX=1`` builds P28's recipe (stages ``eco4_place`` and ``eco4``).
 
 **P29, P28's slow nets split and everything routed again**

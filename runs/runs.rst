@@ -539,6 +539,16 @@ and DRC are given only where the stage produces them.
      - 0 (router)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P28-S
+     - fbf_top
+     - ``signoff run --only slack,electrical,clocks`` on P28 (no sign-off): ``SIGNOFF FAIL``, slack (hold -1.5 ps at FF, one scan endpoint) and electrical (173 pins over slew and one over capacitance at SS); clocks passed
+     - +57.6
+     -
+     - -1.5 (FF)
+     -
+     -
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
    * - P29
      - fbf_top
      - P28's slow nets split and repaired on its extraction, split chains in signal order, every signal net but the clock's routed again (adjustments 0.10); 166 pins over slew at SS (flow's own timing on the extraction)

@@ -60,7 +60,10 @@ of the top, `runs/top_plan.rst` the planned flow and
   0.25, then in detail. On P24's placement (run P28) the global route had
   no overflow, the detailed route ended clean, and the flow's own timing
   on the extraction reads setup +57.1 ps at SS and hold -1.5 ps at FF, but
-  174 pins over the slew limit at SS; P28 was not signed off. Splitting
+  174 pins over the slew limit at SS. Sign-off's slack, electrical and
+  clocks groups alone on P28 (`--only`, so no sign-off) agree: setup
+  +57.6 ps, hold -1.5 ps at FF on one scan endpoint, 173 pins over slew
+  and one over capacitance at SS, clocks passed. Splitting
   those nets and routing everything again (P29) moved the detours to other
   nets (166 pins, setup -5.1 ps at SS). The global
   router counts the routed wires as blocked tracks, so the channel
