@@ -9,54 +9,29 @@ station ASIC places two instances, one for each polarization. The arithmetic,
 the burst rules and the ports are specified in the Iapetus-FBF specification
 and in Interfaces.
 
-Both levels are signed off: the tile on P8 and the top on P15 (below). P15
-holds the configuration ring of before commit 2a7dde9, and no layout of the
-top with the current ring is signed off yet (Known misses).
-Release 1.0 is commit 00ec403, whose ``make signoff --release`` from a
+The handed-off layouts are the tile of P8 and the top of P15, both signed
+off. Release 1.0 is commit 00ec403, whose ``make signoff --release`` from a
 clean checkout gave ``SIGNOFF PASS`` at both levels (run record *Release
-1.0*). Release 1.0.1 writes the views of the same layouts again, with each
-Liberty model's clock tree path taken from measured arrivals, ``SYMMETRY X Y``
-in each LEF and one SPEF a level (run record *Release 1.0.1*). Every figure
-below names the run it comes from:
+1.0*), and release 1.0.1 (commit 2e9a380) wrote the views of the same
+layouts again, with each Liberty model's clock tree path taken from
+measured arrivals, ``SYMMETRY X Y`` in each LEF and one SPEF a level (run
+record *Release 1.0.1*). P15 holds the configuration ring of before commit
+2a7dde9, and no top with the current ring is signed off (Known misses).
+Every figure below names the run it comes from:
 
 * P8, the tile at its 58% outline (88.56 um die, 86.4 um core) and the top
-  built on it (420.288 um die), both from the run record *Closure of the top
-  by class*. The tile's recorded sign-off run on P8 passed every check, and
-  its sign-off passed again on the tile rebuilt at commit 1cab490 (P8-R,
-  ``SIGNOFF PASS fbf_tile: 29 passed``). The tile, the top's outline, pins,
-  supply grid and bump plan have not changed since P8.
-* P8-S, the top's whole sign-off run on P8.
-* P9, the routed top of P8 after a second routed ECO round (same record,
-  section Second routed ECO round). The round repaired hold, slew and the
-  port register spread on the extracted routes of P8 and routed again only
-  the nets that it changed.
-* P9-S, the top's whole sign-off run on P9 (recorded). It ended
-  ``SIGNOFF OPEN`` with slack and electrical open, and DRC (370 windows),
-  LVS and IR drop (1.50% VDD, 1.56% VSS) passed.
-* P11, the routed top of P9 after a third routed ECO round (same record,
-  section Third routed ECO round). The round estimated the wires of the
-  nets that it changed at M2 and repaired hold with 10 ps more uncertainty
-  at the tiles' clock pins. Its sign-off run P11-S met setup and hold at
-  every corner and left 14 pins over the slew limit.
-* P12, the routed top of P11 after a fourth routed ECO round (same record,
-  section Fourth routed ECO round). The round split the 12 long nets left
-  over the slew limit, each driven from more than 50 um away from its
-  loads, with 22 buffers.
-* P12-S, the top's whole sign-off run on P12 (recorded). It ended
-  ``SIGNOFF OPEN fbf_top (not signed off): 29 passed; open: electrical``.
-  Setup and hold are met at every corner in both modes, one pin is over
-  the slew limit, and DRC, LVS, IR drop and the clock checks pass.
-* P13, the same round on P11 with a wider rule, which split every long net
-  with a pin over 260 ps of slew (219 nets, 487 buffers).
-* P13-S, the top's sign-off run on P13, stopped after its timing checks.
-  It missed setup by 611.6 ps at SS on 51 of 22,188 endpoints, so P13 was
-  not kept and the flow returned to P12.
-* P15, the routed top of P12 after a fifth routed ECO round (same record,
-  section Fifth routed ECO round). The round gave the last net over the
-  slew limit a stronger driver (INVx1 to INVx3) and moved the one top
-  register that took ``core_clk`` earliest to a later leaf of the tree.
-  P15 is the current top. The top's GDS, netlist, parasitics and Liberty
-  views are written from P15, and its LEF is byte for byte the one of P8.
+  built on it (420.288 um die), from the run record *Closure of the top by
+  class*. The tile's recorded sign-off run on P8 passed every check, and so
+  did its rebuild at commit 1cab490 (P8-R, ``SIGNOFF PASS fbf_tile: 29
+  passed``). The tile, the top's outline, pins, supply grid and bump plan
+  have not changed since P8.
+* P8-S, P9-S, P11-S, P12-S and P13-S, the top's sign-off runs on P8 and on
+  the routed ECO rounds that followed it (P9, P11, P12 and P13, same
+  record). A figure below that comes from one of them names it.
+* P15, the routed top after the fifth routed ECO round (same record,
+  section Fifth routed ECO round). The top's GDS, netlist, parasitics and
+  Liberty views are written from P15, and its LEF is byte for byte the one
+  of P8.
 * P15-S, the top's whole sign-off run on P15 (recorded). It ended
   ``SIGNOFF PASS fbf_top: 30 passed``.
 
@@ -791,31 +766,33 @@ not timed as a mode of its own.
 Known misses
 ------------
 
-Both levels are signed off (the tile in its recorded run on P8, the top in
-P15-S) and ``tb/pending`` is empty. Setup, which P9 missed on one path,
-hold, which P8 missed, the slew limit, which P12 missed on one pin, and
-the ``core_clk`` skew over both levels, which P12 missed by 2.3 ps in flat
-timing, pass on P15. The skew passes by 1.0 ps at SS (99.0 ps), so a
-chip-level change to the arrival at the block's clock pin does not move it,
-but a change inside the block's tree that makes a port register earlier or
-tile 9 later does. The read-back of release 1.0.1 found no fault in the
-views of either level.
+The top with the current RTL is not signed off. The last signed-off top is
+P15, built from the files of commit 00ec403 (release 1.0), with the views of
+release 1.0.1, and its configuration ring has three faults after a reset of
+one domain that the current RTL does not have. Reset and start-up and
+Configuration ring above describe the current RTL.
 
-The top's layout, netlist and views (P15) predate the change of the ring's
-handshakes in commit 2a7dde9. The first layout of the top with the current
-RTL (P23) reached GDS, and its sign-off run failed on slew, capacitance and
-setup at SS (run record *Ring handshakes and the top's new layout*,
-section Top, run P23), so it is not handed off. Later layouts of it (P25
-to P29, same record) have not met the slew limit at SS either. In P15's ring, after a setting is written during
-a core reset, bursts in the first 120 or so cycles after the release take
-the setting of before the write, while the ring reads back the new one with
-``loaded`` at 1. P15's status
-word also stays at its value of before a core reset for as long as the
-reset lasts, and the first read after a cfg reset can return counts of
-before it. Reset and start-up and Configuration ring above describe the
-current RTL. Until a top with the current ring is signed off, a host using P15 should write
-the setting only while both resets are released, and read the counts again
-16 ``cfg_clk`` cycles after any reset.
+* After a setting is written while ``core_rst_n`` is asserted, the bursts
+  of the first 120 or so cycles after the release take the setting of
+  before the write, while the ring already reads back the new one with
+  ``loaded`` at 1.
+* The status word keeps its value of before a core reset for as long as the
+  reset lasts, so the counts read can be older than 16 ``cfg_clk`` cycles.
+* After a ``cfg_rst_n`` pulse longer than the minimum, the first status word
+  read can be one that the core loaded during the pulse.
+
+A host using P15 should write the setting only while both resets are
+released, and read the counts again 16 ``cfg_clk`` cycles after any reset.
+The layouts of the top with the current ring are in the run record *Ring
+handshakes and the top's new layout*. None has passed sign-off, so none is
+handed off.
+
+Within P15 and P8, setup, hold, the slew limit and the ``core_clk`` skew
+over both levels pass. The skew passes by 1.0 ps at SS (99.0 ps, flat
+timing on P15), so a chip-level change to the arrival at the block's clock
+pin does not move it, but a change inside the block's tree that makes a
+port register earlier or tile 9 later does. ``tb/pending`` is empty, and the
+read-back of release 1.0.1 found no fault in the views of either level.
 
 What was run for these notes: ``make handoff`` on the final databases of the
 tile (P8) and the top (P15), ``make readback``, ``make readback-fails`` and
