@@ -214,10 +214,24 @@ $(TOP)/eco4.odb: $(TOP)/eco4_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.t
 $(TOP)/eco4.spef: $(TOP)/eco4.odb $(TOP_COMMON) flow/lib/route_extract.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco4 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco4.log
 
+# A routed round on the fourth stage's extraction: the drivers of nets over the slew limit sized up, then the resizer's
+# repairs, with the changed nets' wires left to the incremental global route to destroy
+$(TOP)/eco5_place.odb: $(TOP)/eco4.odb $(TOP)/eco4.spef $(TOP_COMMON) flow/fbf_top/plan.tcl flow/lib/route_eco_size.tcl \
+  flow/lib/eco_procs.tcl $(TOP_SDC)
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_PREVIOUS=eco4 ECO_TAG=eco5 $(OPENROAD) flow/lib/route_eco_size.tcl 2>&1 \
+	  | tee $(TOP)/logs/9_eco5_place.log
+
+$(TOP)/eco5.odb: $(TOP)/eco5_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=5 ECO_ROUTE_PASSES=64 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 \
+	  | tee $(TOP)/logs/9_eco5_route.log
+
+$(TOP)/eco5.spef: $(TOP)/eco5.odb $(TOP_COMMON) flow/lib/route_extract.tcl
+	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco5 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco5.log
+
 # Trials run by hand and recorded in runs/ring_handshakes.rst (Top, runs P25 to P29), none of them signed off:
 # route_eco_guided.tcl (guide boxes instead of a global route), route_again_global.tcl with ECO_REBUFFER_WIRE_UM (long
 # nets buffered again, then all routed again) or with ECO_SPLIT_SLOW=1 (nets over the slew limit split, then all
-# routed again), and route_eco_size.tcl (drivers sized up).
+# routed again). The fifth stage (eco5.spef) is built on request and not yet taken by the final stage.
 TOP_LAST_ECO := $(if $(filter 1,$(TOP_FIX)),eco4,eco2)
 else
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl flow/lib/eco_procs.tcl $(TOP_SDC)

@@ -639,6 +639,64 @@ limit. Routing the whole design again moves the detours to other nets:
 P28 had 174 such pins at SS and P29 166, so repeating the step does not
 converge. P29 was not signed off.
 
+Top, rebuild and the incremental route's wires
+----------------------------------------------
+
+The build folder was empty, so both levels were built again from clean
+folders on the files of commit 0299891. The tile (12 threads, 14 min) gave
+views equal to the committed ones, and ``signoff run signoff/fbf_tile.toml``
+on it ended ``SIGNOFF PASS fbf_tile: 29 passed`` with setup +21.7 ps at SS
+and hold +4.9 ps at FF (P8-R2). The top was built in P21's and P23's order
+(10 threads through the detailed route, then 12). Its stages gave P21's
+figures again: 38,793 cells and 5,672.0 um2 after the tree, setup +17.2 ps
+and hold +7.9 ps on placement estimates, 492 units of overflow after the
+first global route, segment means from -61.8 to +43.0 ps after the second
+balance round, and three violations left for one more attempt after the
+first round's detailed route, as in P23.
+
+We read the public source of OpenROAD's global router (a recent version,
+not the installed build's own source). An incremental route that starts on a routed database counts every wire as
+used tracks, and frees that usage only for a wire that it destroys itself,
+on a net that the changes dirtied. Every routed round of this flow destroys
+the changed nets' wires before it ends the incremental route, so their old
+tracks stay counted as used, and the new routes must find other tracks. We
+ran ``route_eco_size.tcl`` twice on the first round's extraction, with the
+same repairs (163 drivers resized, 1,553 changed nets, 5,792 nets beside new
+or resized cells), once with the wires destroyed before the incremental
+route ends and once after it (P30-A, not routed in detail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - on the global route after the repairs
+     - wires destroyed before
+     - wires left to the router
+   * - pins over the slew limit at SS (estimate)
+     - 65
+     - 13
+   * - nets without wires whose guides run over twice their span plus 40 um
+     - 198
+     - 146
+   * - guide length of the 7,072 nets without wires
+     - 276,952 um
+     - 266,224 um
+   * - longest guide beyond its net's span
+     - 431 um
+     - 260 um
+
+``route_eco_size.tcl`` now leaves the changed nets' wires to the router.
+The script clears the guides of the nets over the slew limit, so that the
+resizer estimates them from placement, and the incremental route does not
+route again a net whose pins stayed in their gcells. In the first run 106
+such nets were left with neither wires nor guides, and the check before the
+stage is saved stopped it (``106 nets have neither wires nor guides``);
+with those nets made again as new nets, 7 nets on cells beside new or
+resized ones stopped it next. Each such net is now made again under its own
+name after the neighbours' wires are destroyed, and a second incremental
+route routes it. The planned rounds (``route_eco_plan.tcl``) and the third
+stage still destroy the wires first, so P23's and P28's rounds were not
+built with this change.
+
 Open
 ----
 
@@ -653,28 +711,22 @@ Open
   sampled windows reach them. The router's last report kept the same 430
   boxes in P24 after their nets had been routed again, so whether such a
   report describes the database it comes with is not settled.
-* An earlier entry of this list said that the incremental global route
-  counts none of the routed wires. That was wrong: they enter as blocked
-  tracks, not as demand (section Top, runs P25 to P29). The channel
-  crossings are full, so a routed round's changed nets detour or overflow
-  there, and no routed repair tried so far (P23's rounds, P24, P25-G, P27)
-  nor a new route of the whole design (P25, P26, P28, P29) left the top
-  within the slew limit at SS.
-* P28 is the best top with the changed ring so far (setup met at every
-  corner in the flow's own timing, hold -1.5 ps at FF, 174 pins over the
-  slew limit at SS) and was not signed off. Untried on it: routed repair
-  rounds whose incremental global route uses the adjustments of 0.10 that
-  cleared P28's overflow, and split buffers inserted in signal order
-  rather than moved there afterwards.
+* The routed rounds destroy the changed nets' wires before their
+  incremental global route ends, so the router keeps counting those wires
+  as used tracks (section Top, rebuild and the incremental route's wires).
+  This is one cause of the detours that every routed round left in the
+  channel crossings. ``route_eco_size.tcl`` leaves the wires to the router;
+  the planned rounds and the third stage do not yet, and a top built with
+  the change in every round has not been run.
+* P28 is the best top with the changed ring that has been measured (setup
+  met at every corner in the flow's own timing, hold -1.5 ps at FF, 174 pins
+  over the slew limit at SS), and it was not signed off.
 * Every global-route estimate above read hold near -19 ps at SS where the
   extractions read +24 to +28 ps; the estimate was not used for hold.
 * The third routed stage (commit 6e966aa) failed on P24: its global route
   without congestion passes crowds the channel crossings. The detoured nets
   need a route that neither detours nor crowds the crossings, or the
   crossings need less logic at placement.
-* The incremental global route with congestion passes detours nets in the
-  congested channels; the third stage routes them again once, but the two
-  rounds before it still use those passes.
 * The global placement of the changed netlist piles cells at the channel
   crossings (P19, P20), and the global route there detours the clock trunk
   in both flows. Keeping the trunk out of the congestion (routing it first,

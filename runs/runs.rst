@@ -559,6 +559,26 @@ and DRC are given only where the stage produces them.
      - 0 (router)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P8-R2
+     - fbf_tile
+     - P8 built again from a clean folder (12 threads, files of 0299891), views equal to the committed ones; sign-off SIGNOFF PASS, 29 passed
+     - +21.7
+     -
+     - +4.9 (FF)
+     -
+     - clean
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P30-A
+     - fbf_top
+     - trial on the first planned round of the rebuilt top: route_eco_size.tcl with the changed nets' wires destroyed before the incremental route ends (65 pins over slew at SS on the global-route estimate) and left to the router (13 pins); not routed in detail
+     -
+     -
+     -
+     -
+     -
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

@@ -84,12 +84,86 @@ foreach corner $corners {
 }
 
 # ROUTES TO REDO
+# The global router counts each routed wire as used tracks when the incremental route starts, and frees them only for
+# the wires that it destroys itself, on the nets that the changes dirtied. The changed nets therefore keep their wires
+# until the incremental route has ended. Destroyed beforehand, as the planned rounds do, their old tracks stay counted
+# as used, and the new routes went round them through the full channel crossings.
 legalize_changed_cells $locked 1
-set changed [destroy_changed_wires $signatures]
 global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt {*}$eco_route_incremental_options
+set changed [destroy_changed_wires $signatures]
 set neighbours [destroy_neighbour_wires $masters]
+
+# A net whose guides were cleared above and whose pins stayed in their gcells is not routed again by the incremental
+# route, and is left with neither wires nor guides (106 nets on the first planned round's extraction), as were 7 nets
+# beside new or resized cells. Each is made again under its own name, which the next incremental route takes as a new
+# net.
+set bare_nets {}
+foreach net [signal_nets] {
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend bare_nets $net
+  }
+}
+puts $summary "$tag: [llength $bare_nets] changed nets without guides made again"
+if {[llength $bare_nets]} {
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  foreach net $bare_nets {
+    # Destroying a net destroys its ports too.
+    if {[llength [$net getBTerms]]} {
+      error "$tag: net [$net getName] has a port and neither wires nor guides"
+    }
+    set name [$net getName]
+    set iterms [$net getITerms]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental {*}$eco_route_incremental_options
+}
+
+# A net left without guides after that gets the gcells round its pins on M1 to M3.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+set local_nets 0
+foreach net [signal_nets] {
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] < 2 || [llength [$net getBTerms]]} continue
+  if {[llength [$net getGuides]]} continue
+  set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set box [gcell_box [$grid getGridX] [$grid getGridY] [$block getDieArea] \
+    [tcl::mathfunc::min {*}[lmap b $boxes {$b xMin}]] [tcl::mathfunc::min {*}[lmap b $boxes {$b yMin}]] \
+    [tcl::mathfunc::max {*}[lmap b $boxes {$b xMax}]] [tcl::mathfunc::max {*}[lmap b $boxes {$b yMax}]]]
+  foreach level {1 2 3} {
+    set layer [$tech findRoutingLayer $level]
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$box] 0
+  }
+  incr local_nets
+}
+puts $summary "$tag: $local_nets nets within one gcell given guides round their pins"
 puts $summary "nets to route again: $changed changed, $neighbours on cells beside new or resized ones"
+
+# The detailed router routes only within guides, so every net without wires must have some.
+set bare_nets {}
+foreach net [signal_nets] {
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} {
+    lappend bare_nets [$net getName]
+  }
+}
+if {[llength $bare_nets]} {
+  close $summary
+  save_stage ${tag}_unguided
+  error "$tag: [llength $bare_nets] nets have neither wires nor guides: [lrange $bare_nets 0 9]"
+}
 close $summary
 check_placement -verbose
 check_vt_share
 save_stage ${tag}_place
+
+# Slew and setup on the global route's parasitics at SS, to judge the changed nets' routes before the detailed route
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators -corner SS > $report_dir/route_${tag}_global_electrical_SS.txt
+report_checks -path_delay max -corner SS -group_path_count 20 -digits 1 > $report_dir/route_${tag}_global_setup_SS.txt
