@@ -121,7 +121,9 @@ if {[llength $bare_nets]} {
       $iterm connect $net
     }
   }
-  global_route -end_incremental {*}$eco_route_incremental_options
+  # Without its own report file the router writes to the name of the first call's, which it no longer holds.
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_${tag}_remade.rpt \
+    {*}$eco_route_incremental_options
 }
 
 # A net left without guides after that gets the gcells round its pins on M1 to M3.
