@@ -697,6 +697,27 @@ route routes it. The planned rounds (``route_eco_plan.tcl``) and the third
 stage still destroy the wires first, so P23's and P28's rounds were not
 built with this change.
 
+**P28-R and P30, a sizing round on P28.** The rebuilt top went on
+through P23's two rounds and P28's stages (``make
+build/flow/fbf_top/eco4.spef TOP_FIX=1``, 12 threads). Its fourth stage's
+global route read 1,419,121 um of wire as P28's did, and its detailed
+route went from 21,683 violations to 0. The flow's own timing on its
+extraction gives P28's figures exactly: setup +57.1 / +190.1 / +266.6 ps
+(SS / TT / FF), hold +27.8 / +11.5 / -1.5 ps and 174 / 42 / 24 pins over
+the slew or capacitance limit (P28-R).
+
+P30 is ``route_eco_size.tcl`` on P28-R's extraction (stage ``eco5``, 14
+threads, files of commit c7df674). It sized 80 drivers up, 24 more had no
+stronger cell (scan flip-flops among them), and the resizer then put 115
+buffers on 185 nets and 176 hold buffers in. At SS 174 pins over the slew
+limit before the repairs became 39 on the repairs' own estimate and 9 on
+the global route's. 722 changed nets and 4,416 beside them lost their
+wires, and 31 changed nets were made again for want of guides. Its
+detailed route (up to 64 passes) read 18,295, 1,609, 974, 183, 120, 46,
+33 and 33 violations after its first eight passes, and it had not finished
+when the run was stopped. P30 has no extraction, so its timing and
+electrical checks are not measured, and no sign-off group was run on it.
+
 Open
 ----
 
@@ -720,7 +741,10 @@ Open
   the change in every round has not been run.
 * P28 is the best top with the changed ring that has been measured (setup
   met at every corner in the flow's own timing, hold -1.5 ps at FF, 174 pins
-  over the slew limit at SS), and it was not signed off.
+  over the slew limit at SS), and it was not signed off. P30's routed
+  round on it read 9 pins over the slew limit at SS on the global route,
+  and its detailed route was stopped at 33 violations; it is to be run to
+  its end and extracted.
 * Every global-route estimate above read hold near -19 ps at SS where the
   extractions read +24 to +28 ps; the estimate was not used for hold.
 * The third routed stage (commit 6e966aa) failed on P24: its global route

@@ -579,6 +579,26 @@ and DRC are given only where the stage produces them.
      -
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P28-R
+     - fbf_top
+     - P28 built again from a clean folder (files of 0299891, 10 threads through the detailed route, 12 after); the flow's own timing on the extraction equals P28's (174 pins over slew at SS)
+     - +57.1
+     -
+     - -1.5 (FF)
+     - 0
+     - 0 (router)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P30
+     - fbf_top
+     - routed sizing round on P28-R (route_eco_size.tcl with the changed nets' wires left to the router, stage eco5): 80 drivers sized up, 115 buffers, 176 hold buffers; 9 pins over slew at SS on the global-route estimate; detailed route at 33 violations after 8 passes when the session ended, not finished
+     -
+     -
+     -
+     -
+     - 33 (router, unfinished)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

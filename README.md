@@ -31,18 +31,23 @@ configuration ring.
 
   A host using P15 should write the setting only while both resets are
   released, and read the counts again 16 `cfg_clk` cycles after any reset.
-- The best layout of the current RTL is P28 (`make TOP_FIX=1`, files of
-  commit 959a2a3). Sign-off's slack, electrical and clocks groups on it
-  (P28-S, `--only`, so no verdict of sign-off) read setup +57.6 ps at SS,
-  hold -1.5 ps at FF on one scan endpoint, 173 pins over the slew limit at
-  SS and one over the capacitance limit, and every clock check passed. DRC,
-  LVS, IR drop and the gate simulation were not run on P28. Main's default
-  top flow builds P23, whose sign-off P23-S ended `SIGNOFF FAIL fbf_top
-  (not signed off): 28 passed; failed: slack, electrical`. The runs are
-  recorded in `runs/ring_handshakes.rst`.
+- The best layout of the current RTL that has been measured is P28 (`make
+  TOP_FIX=1`, files of commit 959a2a3), built again from a clean folder at
+  commit 0299891 with the same figures (P28-R). Sign-off's slack, electrical
+  and clocks groups on it (P28-S, `--only`, so no verdict of sign-off) read
+  setup +57.6 ps at SS, hold -1.5 ps at FF on one scan endpoint, 173 pins
+  over the slew limit at SS and one over the capacitance limit, and every
+  clock check passed. DRC, LVS, IR drop and the gate simulation were not
+  run on P28. P30, a routed sizing round on P28 (`make
+  build/flow/fbf_top/eco5.spef TOP_FIX=1`, commit c7df674), is described
+  in `runs/ring_handshakes.rst`. Its detailed route was stopped before it
+  ended, so it has no measured timing. Main's
+  default top flow builds P23, whose sign-off P23-S ended `SIGNOFF FAIL
+  fbf_top (not signed off): 28 passed; failed: slack, electrical`.
 - The tile does not hold the ring. It is signed off on P8 (files of commit
-  2869350), and its rebuild P8-R (files of commit 1cab490) gave `SIGNOFF
-  PASS fbf_tile: 29 passed` with views equal to the committed ones.
+  2869350), and its rebuilds P8-R (files of commit 1cab490) and P8-R2
+  (files of commit 0299891) each gave `SIGNOFF PASS fbf_tile: 29 passed`
+  with views equal to the committed ones.
 - With the current RTL, `signoff run --only lock,design,bench,coverage,mutants`
   passes on the top (100% lines and branches, mutants 30 of 30 and 18 of
   20). The `reset_core` and `reset_cfg` runs of the testbench fail on the
