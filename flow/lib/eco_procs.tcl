@@ -304,24 +304,50 @@ proc judge_violations {drc_report} {
 # A violation that the router leaves goes with its nets: their wires are destroyed and they are routed again from a
 # new global route. In run P8a one M2 spacing violation against a tile edge stayed through 40 passes. Violations
 # without a shape in the database (judge_violations) are not routed again: they are written to TAG_drc_no_shape.rpt
-# for sign-off's DRC on the GDS to judge. The stage fails on any other violation left after two attempts, and then
-# writes the database as TAG_violations.odb, to read them.
-proc route_leftover_violations {drc_report route_passes report_dir tag} {
+# for sign-off's DRC on the GDS to judge. The stage fails on any other violation left after four attempts, the last
+# two of which also route again the nets beside the violations, and then writes the database as TAG_violations.odb.
+# FIRST_ATTEMPT lets a stage resume there (route_eco_resume.tcl).
+proc route_leftover_violations {drc_report route_passes report_dir tag {first_attempt 1}} {
   global out_dir
   set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set dbu [$block getDbUnitsPerMicron]
+  for {set attempt $first_attempt} {$attempt <= 4} {incr attempt} {
     set with_shapes [lindex [judge_violations $drc_report] 0]
     set names [lsort -unique [concat {*}[lmap item $with_shapes {regexp -all -inline {net:\S+} [lindex $item 1]}]]]
     if {![llength $names]} break
-    global_route -start_incremental
-    set nets 0
+    set nets {}
     foreach name $names {
+      # The report escapes the brackets of a name, which the database keeps plain.
       set net [$block findNet [string range $name 4 end]]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+      }
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr nets
+      dict set nets [$net getName] $net
     }
-    puts "route eco: attempt $attempt routes again the $nets nets of the violations left"
+    # The third and fourth attempts also take every signal net with a wire within 2 and 5 um of a violation: in the
+    # first planned round on P31 three M3 spacings against a supply via at a channel crossing stayed through two
+    # attempts with only their own nets routed again.
+    if {$attempt >= 3} {
+      set reach [expr {round(($attempt == 3 ? 2.0 : 5.0) * $dbu)}]
+      set boxes {}
+      foreach item $with_shapes {
+        regexp {\(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} [lindex $item 2] -> x0 y0 x1 y1
+        lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+          [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+      }
+      foreach net [signal_nets] {
+        if {[$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
+        if {[wire_in_boxes $net $boxes]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route eco: attempt $attempt routes again the [dict size $nets] nets of or beside the violations left"
     global_route -end_incremental -congestion_report_file $report_dir/congestion_${tag}_$attempt.rpt
     detailed_route_eco $drc_report "-droute_end_iter $route_passes"
   }
@@ -997,4 +1023,32 @@ proc route_changed_nets {locked signatures masters tag summary route_options} {
 proc upsize_dont_use {} {
   global dont_use_cells
   return [lsearch -all -inline -not $dont_use_cells SDF*]
+}
+
+# Whether any wire segment or via of the net lies in one of the boxes (database units, any layer)
+proc wire_in_boxes {net boxes} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while 1 {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      set from [expr {[llength $previous] ? $previous : $point}]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {max([lindex $from 0], [lindex $point 0]) >= $x0 && min([lindex $from 0], [lindex $point 0]) <= $x1 \
+            && max([lindex $from 1], [lindex $point 1]) >= $y0 && min([lindex $from 1], [lindex $point 1]) <= $y1} {
+          return 1
+        }
+      }
+      set previous $point
+    }
+  }
 }
