@@ -718,13 +718,63 @@ detailed route (up to 64 passes) read 18,295, 1,609, 974, 183, 120, 46,
 when the run was stopped. P30 has no extraction, so its timing and
 electrical checks are not measured, and no sign-off group was run on it.
 
+Top, run P31
+------------
+
+P31 is main's default top flow with the routed rounds of commits 4d9d2e4
+and 967490f: release 1.0's flow through the detailed route (14 threads,
+files of commit 1f149ec, global placement and routes as P21's: 261 units of
+overflow, 1,484,916 um on the global route, detailed route clean), then the
+planned flow's two rounds at 14 threads, in which
+
+* the drivers of pins over the slew limit at SS on the extraction get at
+  least three times their drive before ``repair_design``, scan flip-flops
+  included (``upsize_slow_drivers`` with ``upsize_dont_use``), since
+  ``repair_design`` reads a net that it changes as its placement estimate;
+* the changed nets keep their wires until the incremental global route has
+  ended, and nets left with neither wires nor guides are made again
+  (``route_changed_nets``, the order of section Top, rebuild and the
+  incremental route's wires);
+* a detailed route that leaves violations after two attempts routes again,
+  in two more, the nets with a wire within 2 and then 5 um of them.
+
+Round 1 (``eco1_place``, 14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - P31
+   * - pins over the slew or capacitance limit at SS on the route stage's extraction
+     - 929 (219 at TT, 122 at FF)
+   * - after 356 drivers were sized up (77 of them scan flip-flops; 11 without a stronger cell)
+     - 71
+   * - after ``repair_design`` (219 buffers on 286 nets) and 738 hold buffers
+     - 53 (35 at TT, 43 at FF), on the repairs' own estimate
+   * - on the global route's estimate after the incremental route
+     - 4
+   * - nets routed again
+     - 2,729 changed, 13,596 beside new or resized cells, 213 made again
+
+Clock centring gave the same pairs and segments as P23's first round (pairs
+293.5 to 362.2 ps, tile flip-flops 511.4 to 566.7 ps, expected spread 56.5
+ps). The round's detailed route went from 37,244 violations after its
+first pass to 5 after 24, and its two attempts with the violations' own
+nets ended at 7 and 8: M3 spacings of ``u_exchange.selected[1403]``,
+``net6244`` and ``_11490_`` against supply vias at the channel crossing
+left of the centre (x 109.4 to 109.6 um, y 201.7 to 204.1 um). The stage
+stopped there and saved ``eco1_violations.odb``. ``route_eco_resume.tcl``
+(commit 967490f) took that database on at the third attempt, which routed
+478 nets within 2 um of the violations again: 3,495, 680 and 490
+violations after its first three passes.
+
 Open
 ----
 
 * The top is not signed off with the changed ring. P23-S failed slack
   (-285.5 ps at SS on 2 endpoints) and electrical (231 pins over slew, 8
   over capacitance at SS); hold, DRC on 370 windows, LVS, IR drop and the
-  clocks passed. The flat timing, the own checks and new views for the
+  clocks passed. P31, the default flow now, is described above. The flat timing, the own checks and new views for the
   changed ring are still to come, and ``views/`` holds release 1.0.1's
   views (P15, ring of before the change).
 * The router's reports without a shape (three in P23's first round, 163
@@ -732,13 +782,10 @@ Open
   sampled windows reach them. The router's last report kept the same 430
   boxes in P24 after their nets had been routed again, so whether such a
   report describes the database it comes with is not settled.
-* The routed rounds destroy the changed nets' wires before their
-  incremental global route ends, so the router keeps counting those wires
-  as used tracks (section Top, rebuild and the incremental route's wires).
-  This is one cause of the detours that every routed round left in the
-  channel crossings. ``route_eco_size.tcl`` leaves the wires to the router;
-  the planned rounds and the third stage do not yet, and a top built with
-  the change in every round has not been run.
+* The planned rounds and ``route_eco_size.tcl`` leave the changed nets'
+  wires to the router (commit 4d9d2e4); the third stage
+  (``route_eco_fix.tcl``) still destroys them before its incremental route
+  ends.
 * P28 is the best top with the changed ring that has been measured (setup
   met at every corner in the flow's own timing, hold -1.5 ps at FF, 174 pins
   over the slew limit at SS), and it was not signed off. P30's routed

@@ -599,6 +599,26 @@ and DRC are given only where the stage produces them.
      - 33 (router, unfinished)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P8-R3
+     - fbf_tile
+     - P8 built again from a clean folder (12 threads, files of 1f149ec), views equal to the committed ones; sign-off SIGNOFF PASS, 29 passed
+     - +21.7
+     -
+     - +4.9 (FF)
+     -
+     - pass
+     - 4,331.5
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P31
+     - fbf_top
+     - main's default flow with the rounds of commits 4d9d2e4 and 967490f on the routes of P21's recipe (14 threads): round 1 sized 356 drivers up, 4 pins over slew at SS on the global-route estimate; its detailed route resumed at the third attempt (route_eco_resume.tcl)
+     -
+     -
+     -
+     - 261
+     - 
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

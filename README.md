@@ -31,23 +31,29 @@ configuration ring.
 
   A host using P15 should write the setting only while both resets are
   released, and read the counts again 16 `cfg_clk` cycles after any reset.
-- The best layout of the current RTL that has been measured is P28 (`make
-  TOP_FIX=1`, files of commit 959a2a3), built again from a clean folder at
-  commit 0299891 with the same figures (P28-R). Sign-off's slack, electrical
-  and clocks groups on it (P28-S, `--only`, so no verdict of sign-off) read
-  setup +57.6 ps at SS, hold -1.5 ps at FF on one scan endpoint, 173 pins
-  over the slew limit at SS and one over the capacitance limit, and every
-  clock check passed. DRC, LVS, IR drop and the gate simulation were not
-  run on P28. P30, a routed sizing round on P28 (`make
-  build/flow/fbf_top/eco5.spef TOP_FIX=1`, commit c7df674), is described
-  in `runs/ring_handshakes.rst`. Its detailed route was stopped before it
-  ended, so it has no measured timing. Main's
-  default top flow builds P23, whose sign-off P23-S ended `SIGNOFF FAIL
-  fbf_top (not signed off): 28 passed; failed: slack, electrical`.
+- Main's default top flow (`make top`) builds P31: release 1.0's flow
+  through the detailed route, then two routed rounds that size up the
+  drivers over the slew limit on the extraction before the resizer's
+  repairs, and leave the changed nets' wires to the incremental global
+  route (commits 4d9d2e4 and 967490f). P31's first round read 929 pins over
+  the slew or capacitance limit at SS on the route stage's extraction and
+  4 on its global route's estimate; the rest of P31 is in
+  `runs/ring_handshakes.rst` (section Top, run P31). P23, the default
+  before, failed sign-off (P23-S: `SIGNOFF FAIL fbf_top (not signed off):
+  28 passed; failed: slack, electrical`, 231 pins over slew at SS, setup
+  -285.5 ps).
+- Of the layouts with the current RTL, P28 (`make TOP_FIX=1`, files of
+  commit 959a2a3, built again as P28-R) reached setup +57.6 ps at SS, hold
+  -1.5 ps at FF on one scan endpoint and 173 pins over the slew limit at SS
+  in sign-off's slack, electrical and clocks groups (P28-S, `--only`, so no
+  verdict). P30, a routed sizing round on P28 (`make
+  build/flow/fbf_top/eco5.spef TOP_FIX=1`), was stopped in its detailed
+  route and has no measured timing.
 - The tile does not hold the ring. It is signed off on P8 (files of commit
-  2869350), and its rebuilds P8-R (files of commit 1cab490) and P8-R2
-  (files of commit 0299891) each gave `SIGNOFF PASS fbf_tile: 29 passed`
-  with views equal to the committed ones.
+  2869350), and its rebuilds P8-R (files of commit 1cab490), P8-R2 (files
+  of commit 0299891) and P8-R3 (files of commit 1f149ec) each gave
+  `SIGNOFF PASS fbf_tile: 29 passed` with views equal to the committed
+  ones.
 - With the current RTL, `signoff run --only lock,design,bench,coverage,mutants`
   passes on the top (100% lines and branches, mutants 30 of 30 and 18 of
   20). The `reset_core` and `reset_cfg` runs of the testbench fail on the
@@ -143,9 +149,9 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
     make signoff         # every level from a clean checkout to GDS, sign-off and own checks
 
 `make top` ends with the planned flow's two routed rounds after release
-1.0's placement, tree and routes (P23's recipe, with `THREADS=10` through
-the detailed route and 12 for the rounds). `TOP_FIX=1` adds the third and
-fourth routed stages of P28, and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
+1.0's placement, tree and routes (P31's recipe, built at `THREADS=14`).
+`TOP_FIX=1` adds the third and fourth routed stages of P28 to the rounds
+as they now are, and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
 planned flow of `doc/plan.rst` from synthesis in a folder of its own.
 `make stage-timing STAGE=NAME` reports one stage's timing and electrical
 checks from its extraction. `build/` holds every result and is never
