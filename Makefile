@@ -169,10 +169,14 @@ endif
 
 ifeq ($(TOP_ECO),plan)
 # PLANNED ROUTED ECO ROUNDS
-# At most two, each on the extraction of the routes before it
-$(TOP)/eco1_place.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/fbf_top/plan.tcl flow/lib/route_eco_plan.tcl \
+# At most two, each on the extraction of the routes before it. TOP_ROUNDS=size takes route_eco_plan_size.tcl, which
+# sizes up the drivers over the slew limit first and leaves the changed nets' wires to the router (run P31, whose first
+# round's detailed route did not end clean).
+TOP_ROUNDS ?= plan
+ROUND_SCRIPT := flow/lib/route_eco_plan$(if $(filter size,$(TOP_ROUNDS)),_size).tcl
+$(TOP)/eco1_place.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/fbf_top/plan.tcl $(ROUND_SCRIPT) \
   flow/lib/eco_procs.tcl flow/lib/port_spread.tcl $(TOP_SDC)
-	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=1 $(OPENROAD) flow/lib/route_eco_plan.tcl 2>&1 | tee $(TOP)/logs/9_eco1_place.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=1 $(OPENROAD) $(ROUND_SCRIPT) 2>&1 | tee $(TOP)/logs/9_eco1_place.log
 
 $(TOP)/eco1.odb: $(TOP)/eco1_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=1 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco1_route.log
@@ -180,9 +184,9 @@ $(TOP)/eco1.odb: $(TOP)/eco1_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.t
 $(TOP)/eco1.spef: $(TOP)/eco1.odb $(TOP_COMMON) flow/lib/route_extract.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) EXTRACT_STAGE=eco1 $(OPENROAD) flow/lib/route_extract.tcl 2>&1 | tee $(TOP)/logs/9_extract_eco1.log
 
-$(TOP)/eco2_place.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef $(TOP_COMMON) flow/fbf_top/plan.tcl flow/lib/route_eco_plan.tcl \
+$(TOP)/eco2_place.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef $(TOP_COMMON) flow/fbf_top/plan.tcl $(ROUND_SCRIPT) \
   flow/lib/eco_procs.tcl flow/lib/port_spread.tcl $(TOP_SDC)
-	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco_plan.tcl 2>&1 | tee $(TOP)/logs/9_eco2_place.log
+	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=2 $(OPENROAD) $(ROUND_SCRIPT) 2>&1 | tee $(TOP)/logs/9_eco2_place.log
 
 $(TOP)/eco2.odb: $(TOP)/eco2_place.odb $(TOP_COMMON) flow/lib/route_eco2_route.tcl flow/lib/eco_procs.tcl
 	$(TOP_ENV) $(TOP_ECO_ENV) ECO_ROUND=2 $(OPENROAD) flow/lib/route_eco2_route.tcl 2>&1 | tee $(TOP)/logs/9_eco2_route.log

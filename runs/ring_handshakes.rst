@@ -765,8 +765,23 @@ nets ended at 7 and 8: M3 spacings of ``u_exchange.selected[1403]``,
 left of the centre (x 109.4 to 109.6 um, y 201.7 to 204.1 um). The stage
 stopped there and saved ``eco1_violations.odb``. ``route_eco_resume.tcl``
 (commit 967490f) took that database on at the third attempt, which routed
-478 nets within 2 um of the violations again: 3,495, 680 and 490
-violations after its first three passes.
+478 nets within 2 um of the violations again: 3,495, 680, 490 violations
+after its first three passes and 1 after 24. The fourth attempt routed
+1,138 nets within 5 um of it again, from 5,318 violations to 5 after 24
+passes, and the stage stopped again. The five are M3 spacings (and one
+short) of five other nets against the same supplies, at x 109.4 to
+109.6 um and y 202.5 to 203.6 um.
+
+The supplies there are the vertical channel's M5 strap (VDD at x 109.512
+to 109.632 um, over the whole die) and its via stacks down to the M1 and
+M2 rails, one every rail (0.54 um apart), each with an M3 pad of 90 by
+34 nm (``DRCFILL``) between ``VIA23`` and ``VIA34``. The pads form a
+column on M3 down the middle of the channel, and at the crossing every net
+that the router put on the M3 track beside them broke the spacing rule.
+The first detailed route of the same routes had left none there. P31 has
+no routed round, so no extraction, timing or sign-off of it exists. The
+rounds of P31 are kept as ``TOP_ROUNDS=size``
+(``route_eco_plan_size.tcl``), and the default flow builds P23 again.
 
 Open
 ----
@@ -774,7 +789,8 @@ Open
 * The top is not signed off with the changed ring. P23-S failed slack
   (-285.5 ps at SS on 2 endpoints) and electrical (231 pins over slew, 8
   over capacitance at SS); hold, DRC on 370 windows, LVS, IR drop and the
-  clocks passed. P31, the default flow now, is described above. The flat timing, the own checks and new views for the
+  clocks passed. Those items and their figures are the open rows of
+  ``tb/pending``. P31 is described above. The flat timing, the own checks and new views for the
   changed ring are still to come, and ``views/`` holds release 1.0.1's
   views (P15, ring of before the change).
 * The router's reports without a shape (three in P23's first round, 163
@@ -782,10 +798,15 @@ Open
   sampled windows reach them. The router's last report kept the same 430
   boxes in P24 after their nets had been routed again, so whether such a
   report describes the database it comes with is not settled.
-* The planned rounds and ``route_eco_size.tcl`` leave the changed nets'
-  wires to the router (commit 4d9d2e4); the third stage
-  (``route_eco_fix.tcl``) still destroys them before its incremental route
+* ``route_eco_plan_size.tcl`` (``TOP_ROUNDS=size``) and
+  ``route_eco_size.tcl`` leave the changed nets' wires to the router; the
+  default rounds (``route_eco_plan.tcl``) and the third stage
+  (``route_eco_fix.tcl``) still destroy them before the incremental route
   ends.
+* P31's first round did not route clean beside the M3 pads of the channel
+  straps' via stacks at a channel crossing. An M3 routing obstruction over
+  the pad column, or via stacks whose M3 pads stand on the M3 tracks, was
+  not tried.
 * P28 is the best top with the changed ring that has been measured (setup
   met at every corner in the flow's own timing, hold -1.5 ps at FF, 174 pins
   over the slew limit at SS), and it was not signed off. P30's routed

@@ -611,12 +611,12 @@ and DRC are given only where the stage produces them.
      - `ring handshakes <ring_handshakes.rst>`_
    * - P31
      - fbf_top
-     - main's default flow with the rounds of commits 4d9d2e4 and 967490f on the routes of P21's recipe (14 threads): round 1 sized 356 drivers up, 4 pins over slew at SS on the global-route estimate; its detailed route resumed at the third attempt (route_eco_resume.tcl)
+     - P21's recipe through the detailed route (14 threads), then the rounds of TOP_ROUNDS=size (commits 4d9d2e4, 967490f): round 1 sized 356 drivers up, 4 pins over slew at SS on the global-route estimate; its detailed route, resumed at the third attempt (route_eco_resume.tcl), ended with 5 M3 violations against the channel strap's via column after the fourth
      -
      -
      -
      - 261
-     - 
+     - 5 (router, round 1)
      -
      - `ring handshakes <ring_handshakes.rst>`_
 

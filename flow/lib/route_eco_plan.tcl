@@ -26,12 +26,6 @@ set summary [open $report_dir/route_$tag.txt w]
 set signatures [net_signatures]
 set masters [cell_masters]
 set locked [lock_placed_cells]
-foreach corner $corners {
-  report_check_types -max_slew -max_capacitance -violators -corner $corner \
-    > $report_dir/route_${tag}_electrical_before_$corner.txt
-}
-set unguided [clear_slow_net_guides SS $tag]
-puts $summary "$tag: guides cleared on $unguided nets over the slew limit"
 global_route -start_incremental
 
 set port_pins [port_register_pins $port_spread_clock]
@@ -39,6 +33,8 @@ report_port_spread $port_spread_clock $port_pins $summary before
 foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
     > $report_dir/route_${tag}_hold_before_$corner.txt
+  report_check_types -max_slew -max_capacitance -violators -corner $corner \
+    > $report_dir/route_${tag}_electrical_before_$corner.txt
 }
 
 # CLOCK
@@ -67,12 +63,6 @@ puts $summary [format "hold repaired with %.1f ps of uncertainty at %d tile cloc
   [llength $tile_clock_pins]]
 set_clock_uncertainty -hold $hold_uncertainty $tile_clock_pins
 set_dont_use $dont_use_cells
-# repair_design reads a changed net as its placement estimate, which put detoured nets of the routes inside the limit
-# (P23-S: 231 pins over it at SS). The drivers of pins over the slew limit on the extraction therefore first get at
-# least eco_size_factor times their drive.
-set resized [upsize_slow_drivers SS $eco_size_factor [upsize_dont_use] $tag $summary]
-puts $summary "$tag: $resized drivers resized"
-report_check_types -max_slew -max_capacitance -violators -corner SS > $report_dir/route_${tag}_electrical_sized_SS.txt
 repair_design -slew_margin $eco2_slew_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent
 repair_timing -setup -repair_tns 100
@@ -85,15 +75,15 @@ foreach corner $corners {
 }
 
 # ROUTES TO REDO
-# New and resized cells keep a site free on each side, so that the pins beside them keep their access points. The
-# changed nets keep their wires until the incremental route has ended (route_changed_nets).
-route_changed_nets $locked $signatures $masters $tag $summary $eco_route_incremental_options
+# New and resized cells keep a site free on each side, so that the pins beside them keep their access points.
+legalize_changed_cells $locked 1
+set changed [destroy_changed_wires $signatures]
+puts "route $tag: $changed nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt {*}$eco_route_incremental_options
+set neighbours [destroy_neighbour_wires $masters]
+puts "route $tag: $neighbours nets on cells beside new or resized ones routed again"
+puts $summary "nets to route again: $changed changed, $neighbours on cells beside new or resized ones"
 close $summary
 check_placement -verbose
 check_vt_share
 save_stage ${tag}_place
-
-# Slew and setup on the global route's parasitics at SS, to judge the changed nets' routes before the detailed route
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -violators -corner SS > $report_dir/route_${tag}_global_electrical_SS.txt
-report_checks -path_delay max -corner SS -group_path_count 20 -digits 1 > $report_dir/route_${tag}_global_setup_SS.txt

@@ -31,17 +31,25 @@ configuration ring.
 
   A host using P15 should write the setting only while both resets are
   released, and read the counts again 16 `cfg_clk` cycles after any reset.
-- Main's default top flow (`make top`) builds P31: release 1.0's flow
-  through the detailed route, then two routed rounds that size up the
-  drivers over the slew limit on the extraction before the resizer's
-  repairs, and leave the changed nets' wires to the incremental global
-  route (commits 4d9d2e4 and 967490f). P31's first round read 929 pins over
-  the slew or capacitance limit at SS on the route stage's extraction and
-  4 on its global route's estimate; the rest of P31 is in
-  `runs/ring_handshakes.rst` (section Top, run P31). P23, the default
-  before, failed sign-off (P23-S: `SIGNOFF FAIL fbf_top (not signed off):
-  28 passed; failed: slack, electrical`, 231 pins over slew at SS, setup
-  -285.5 ps).
+- Main's default top flow (`make top`) builds P23, release 1.0's flow
+  through the detailed route and the planned flow's two routed rounds. Its
+  sign-off P23-S ended `SIGNOFF FAIL fbf_top (not signed off): 28 passed;
+  failed: slack, electrical`: setup -285.5 ps at SS on 2 endpoints, 231 pins
+  over the slew limit and 8 over the capacitance limit at SS, and the
+  record's figures are P15's. These items are listed as open in
+  `tb/pending` with their figures; P23-S printed three of its twelve
+  failing electrical items, so that row covers the whole check. No
+  sign-off run has read the list yet, and the own checks were not run on
+  P23.
+- P31 (`make top TOP_ROUNDS=size`, commits 4d9d2e4 and 967490f) is P23's
+  routes with rounds that size up the drivers over the slew limit on the
+  extraction before the resizer's repairs and leave the changed nets'
+  wires to the incremental global route. Its first round read 929 pins
+  over the slew or capacitance limit at SS on the route stage's extraction
+  and 4 on its global route's estimate, but its detailed route kept M3
+  spacings against the supply via column of the vertical channel at a
+  channel crossing through four attempts, so P31 has no routed round and
+  no measured timing (`runs/ring_handshakes.rst`, section Top, run P31).
 - Of the layouts with the current RTL, P28 (`make TOP_FIX=1`, files of
   commit 959a2a3, built again as P28-R) reached setup +57.6 ps at SS, hold
   -1.5 ps at FF on one scan endpoint and 173 pins over the slew limit at SS
@@ -149,9 +157,9 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
     make signoff         # every level from a clean checkout to GDS, sign-off and own checks
 
 `make top` ends with the planned flow's two routed rounds after release
-1.0's placement, tree and routes (P31's recipe, built at `THREADS=14`).
-`TOP_FIX=1` adds the third and fourth routed stages of P28 to the rounds
-as they now are, and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
+1.0's placement, tree and routes (P23's recipe, with `THREADS=10` through
+the detailed route and 12 for the rounds). `TOP_ROUNDS=size` takes P31's
+rounds instead. `TOP_FIX=1` adds the third and fourth routed stages of P28, and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
 planned flow of `doc/plan.rst` from synthesis in a folder of its own.
 `make stage-timing STAGE=NAME` reports one stage's timing and electrical
 checks from its extraction. `build/` holds every result and is never
