@@ -18,20 +18,27 @@ OPENROAD = taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THRE
 YOSYS = taskset -c $(CPUS) yosys -q -c
 rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-.PHONY: all tile top ci-flow check-floorplan-fails check-constraints-fails clean-flow
+.PHONY: all tile top liberty ci-flow check-floorplan-fails check-constraints-fails clean-flow
 .DELETE_ON_ERROR:
 
 all: tile top
 
 # LIBERTY
 # ABC and the timing-model writer read plain text, so the platform's compressed views are expanded at run time.
+# Several make processes may expand them at once (CI runs the tile flow and the top's synthesis side by side), so each
+# expands into a folder of its own and renames the files in; a rename replaces a file whole.
 $(LIBERTY_DIR)/.expanded:
 	mkdir -p $(LIBERTY_DIR)
+	tmp=$$(mktemp -d $(LIBERTY_DIR)/.tmp.XXXXXX) && \
 	for file in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{LVT,SLVT}_{SS,TT,FF}_nldm_*.lib*; do \
 	  name=$$(basename $$file .gz); \
-	  case $$file in *.gz) gzip -dc $$file > $(LIBERTY_DIR)/$$name ;; *) cp $$file $(LIBERTY_DIR)/$$name ;; esac; \
-	done
+	  case $$file in *.gz) gzip -dc $$file > $$tmp/$$name ;; *) cp $$file $$tmp/$$name ;; esac || exit 1; \
+	  mv -f $$tmp/$$name $(LIBERTY_DIR)/$$name || exit 1; \
+	done && \
+	rmdir $$tmp
 	touch $@
+
+liberty: $(LIBERTY_DIR)/.expanded
 
 # FBF_TILE
 TILE := $(BUILD)/fbf_tile

@@ -30,6 +30,10 @@ finish() {
   done
 }
 
+# PLAIN-TEXT LIBERTY, ONCE, BEFORE THE JOBS THAT READ IT
+start liberty make liberty
+finish liberty
+
 # FUNCTION AND FLOW, SIDE BY SIDE
 start model python3 model/selfcheck.py
 start top_function signoff run signoff/fbf_top.toml --only lock,design,bench,coverage,mutants -j 3 --out "$log/signoff_fbf_top"
