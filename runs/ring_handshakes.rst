@@ -783,6 +783,33 @@ no routed round, so no extraction, timing or sign-off of it exists. The
 rounds of P31 are kept as ``TOP_ROUNDS=size``
 (``route_eco_plan_size.tcl``), and the default flow builds P23 again.
 
+Two probes on P31's ``eco1_violations.odb`` (6 threads, a trial copy of
+``route_leftover_violations`` that is not in the repository) put an M3
+routing obstruction over the supply pads beside each violation, from the
+leftmost pad to the rightmost (x 109.335 to 109.617 um) and 3 um above
+and below it (two boxes, y 199.483 to 206.327 um), and routed again the
+nets with a wire in the boxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - nets routed again
+     - violations after passes
+   * - the resumed third attempt with the obstructions
+     - 440 (in the boxes or within 2 um of the violations)
+     - 3,223 after 1, 205 after 9 and 10; stopped at pass 10
+   * - the obstructions alone
+     - 141 (a wire in the boxes)
+     - 1,769 after 1, 316 after 5; stopped there
+
+The 316 of the second probe lie over the whole crossing (x 103.8 to 115.0
+um, y 195.5 to 206.6 um), and all but 11 are between signal nets (66 M3
+shorts, 39 M3 end-of-line keep-outs, 24 M5 shorts, the rest on M2 to M7
+and their cuts). With the pads' column closed, the crossing has too few M3
+tracks for its nets: the pads are where the router's shortage shows, not
+its cause. The obstruction was not kept.
+
 Open
 ----
 
@@ -805,8 +832,9 @@ Open
   ends.
 * P31's first round did not route clean beside the M3 pads of the channel
   straps' via stacks at a channel crossing. An M3 routing obstruction over
-  the pad column, or via stacks whose M3 pads stand on the M3 tracks, was
-  not tried.
+  the pad column made that crossing worse (section Top, run P31): fewer
+  nets through the crossing, or more tracks there, are still to be found.
+  Via stacks whose M3 pads stand on the M3 tracks were not tried.
 * P28 is the best top with the changed ring that has been measured (setup
   met at every corner in the flow's own timing, hold -1.5 ps at FF, 174 pins
   over the slew limit at SS), and it was not signed off. P30's routed
