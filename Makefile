@@ -501,7 +501,7 @@ signoff:
 	taskset -c $(CPUS) signoff run signoff/fbf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/fbf_top > build/signoff/fbf_top.log 2>&1 || status=1; \
 	tail -n 40 build/signoff/fbf_top.log; \
-	$(MAKE) -k -j 4 flat-timing scan-shift four-state targets || status=1; \
+	$(MAKE) --no-print-directory own-checks-judged || status=1; \
 	exit $$status
 
 # Timing and electrical reports of one stage of the top, to judge it before the next: make stage-timing STAGE=eco4
@@ -551,9 +551,24 @@ CHECK_STAGE ?= final
 CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: own-checks flat-timing flat-timing-icg scan-shift four-state targets
-.PHONY: flat-timing-fails scan-shift-fails four-state-fails targets-fails
-own-checks: flat-timing scan-shift four-state targets flat-timing-fails scan-shift-fails four-state-fails targets-fails
+.PHONY: own-checks own-checks-judged flat-timing flat-timing-icg scan-shift four-state targets
+.PHONY: flat-timing-fails scan-shift-fails four-state-fails targets-fails own-pending-fails
+own-checks: flat-timing scan-shift four-state targets flat-timing-fails scan-shift-fails four-state-fails targets-fails \
+  own-pending-fails
+
+# The four checks side by side, each logged with its exit status under build/checks/own, then judged against the
+# own:CHECK:ITEM rows of tb/pending (scripts/own_pending.py): a failed item without a row, a row under which nothing
+# failed, or a check that failed without a FAIL line fails the verdict.
+OWN_CHECKS := flat-timing scan-shift four-state targets
+own-checks-judged:
+	rm -rf $(CHECKS)/own
+	mkdir -p $(CHECKS)/own
+	for check in $(OWN_CHECKS); do \
+	  ( $(MAKE) --no-print-directory $$check > $(CHECKS)/own/$$check.log 2>&1; echo $$? > $(CHECKS)/own/$$check.rc ) & \
+	done; \
+	wait
+	for check in $(OWN_CHECKS); do grep -E '^[A-Z][A-Z ]*[A-Z] (PASS|FAIL)' $(CHECKS)/own/$$check.log || true; done
+	python3 scripts/own_pending.py tb/pending $(addprefix $(CHECKS)/own/,$(OWN_CHECKS))
 
 flat-timing:
 	mkdir -p $(CHECKS)/flat_timing
@@ -649,6 +664,24 @@ four-state-fails:
 	grep '^FOUR STATE FAIL out_valid' $(CHECKS)/fails/four_state.log
 
 # IR drops that add up to 3.2% on VDD must fail.
+# The judge of the own checks must fail an item without a row, a row under which nothing failed and a check that
+# exited without a FAIL line, and must leave open the items that have rows (tests/cases/own_pending).
+own-pending-fails:
+	mkdir -p $(CHECKS)/fails
+	cases=tests/cases/own_pending; \
+	python3 scripts/own_pending.py $$cases/pending_covered $$cases/flat-timing $$cases/four-state \
+	  > $(CHECKS)/fails/own_pending_covered.log 2>&1 || { echo "own_pending failed covered items"; exit 1; }; \
+	grep '^OWN CHECKS OPEN: 2 failed items' $(CHECKS)/fails/own_pending_covered.log; \
+	for case in missing:"has no row" stale:"must be removed" crash:"without a FAIL line"; do \
+	  name=$${case%%:*}; text=$${case#*:}; \
+	  if [ $$name = crash ]; then args="$$cases/pending_covered $$cases/flat-timing $$cases/scan-shift"; \
+	  else args="$$cases/pending_$$name $$cases/flat-timing $$cases/four-state"; fi; \
+	  if python3 scripts/own_pending.py $$args > $(CHECKS)/fails/own_pending_$$name.log 2>&1; then \
+	    echo "own_pending passed the $$name case"; exit 1; \
+	  fi; \
+	  grep "^fail .*$$text" $(CHECKS)/fails/own_pending_$$name.log || exit 1; \
+	done
+
 targets-fails:
 	mkdir -p $(CHECKS)/fails
 	if STAGE=place TILE_REPORT=tests/cases/targets_ir_over.json TOP_REPORT=tests/cases/targets_ir_over.json \

@@ -40,7 +40,8 @@ start top_function signoff run signoff/fbf_top.toml --only lock,design,bench,cov
 start tile_function signoff run signoff/fbf_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$log/signoff_fbf_tile"
 start tile_flow make ci-flow THREADS=6 CPUS="${CI_FLOW_CPUS:-0-5}"
 start top_synth make fbf_top-synth THREADS=2 CPUS="${CI_SYNTH_CPUS:-6-7}"
-finish model top_function tile_function tile_flow top_synth
+start own_pending make own-pending-fails
+finish model top_function tile_function tile_flow top_synth own_pending
 
 # CONSTRAINTS ON THE PLACED TILE AND THE SYNTHESIZED TOP
 start tile_early signoff run signoff/fbf_tile.toml --early build/flow/fbf_tile/global.odb --out "$log/signoff_fbf_tile_early"
