@@ -419,3 +419,24 @@ a port register of the input stage, whose arrival the second ECO round set
 for the port budgets, and its latest is tile 9's ``sample_q[53]``, as on
 P12. The bad-input runs (``make own-checks`` with its ``*-fails`` targets)
 were not repeated on P15.
+
+Judged against the pending list
+-------------------------------
+
+``make signoff`` runs the four checks side by side (``make
+own-checks-judged``), each logged with its exit status under
+``build/checks/own``, and ``scripts/own_pending.py`` judges them against
+the rows of ``tb/pending`` keyed ``own:CHECK:ITEM``. A line ``... FAIL
+ITEM: text`` of check CHECK is the item ``own:CHECK:ITEM``, spaces written
+as ``/``. The verdict fails on a failed item without a row, a row with
+nothing failed under it, a check without its log or status, or a check
+that exited non-zero without a FAIL line; it is open when every failed
+item has a row. ``make own-pending-fails`` (in CI) runs it on the bad
+inputs of ``tests/cases/own_pending`` and requires each failure; a copy of
+the judge that never failed was seen to fail that target.
+
+On P23-R (files of commit 1b06d3f, 4 threads a check)::
+
+    open  own:flat-timing:setup/func/SS  FLAT TIMING FAIL setup func SS: worst slack -389.3 ps (at least 0)  [open: ...]
+    open  own:flat-timing:func/SS  FLAT TIMING FAIL func SS: 1 figures missed  [open: ...]
+    OWN CHECKS OPEN: 2 failed items, each with a row in tb/pending; checks: flat-timing scan-shift four-state targets

@@ -810,16 +810,101 @@ and their cuts). With the pads' column closed, the crossing has too few M3
 tracks for its nets: the pads are where the router's shortage shows, not
 its cause. The obstruction was not kept.
 
+Top, run P23-R
+--------------
+
+P23-R is main's default top flow (``make top``, P23's recipe) built again:
+the route stage of P31 (14 threads, files of commit 1f149ec, P21's recipe),
+then ``route_eco_plan.tcl``'s two rounds, the final stage, the GDS, the
+views and ``make handoff`` at 8 threads with the files of commit 5057172.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P23-R stage (8 threads)
+     - result
+     - wall clock
+   * - round 1 repairs
+     - clock pairs 293.5 to 362.2 ps (as P23)
+     - 38 min
+   * - round 1 detailed route
+     - 39,620 violations after the first pass, 3 after the last; one attempt with their 3 nets left the same 3, each a spacing against a tile edge without a shape in the database (tiles 6, 8 and 10, on M2, M3 and M5, as in P23)
+     - 64 min
+   * - round 2 repairs and detailed route
+     - 1,358 changed nets and 4,874 beside them; 19,408 violations after the first pass, 0 at the end (as P23)
+     - 33 min
+   * - final, GDS, views, hand-off
+     -
+     - 11 min
+
+**P23-RS**, ``signoff run signoff/fbf_top.toml -j 8`` on P23-R with
+``tb/pending`` as at commit 9c69b32 (56 min)::
+
+    FAIL  rebuilt      1 of 3 items passed
+            fail views/fbf_top_SS.lib: 5564 entries differ from build/handoff/fbf_top/fbf_top_SS.lib: fbf_top/cfg_clk/capacitance (29.7222 against 32.6387), ...
+            fail views/fbf_top_FF.lib: 5519 entries differ from build/handoff/fbf_top/fbf_top_FF.lib: fbf_top/cfg_clk/capacitance (30.2157 against 33.1323), ...
+    OPEN  electrical   7 of 19 items passed
+    OPEN  slack        28 of 30 items passed
+    OPEN  record       15 of 18 items passed
+    SIGNOFF FAIL fbf_top (not signed off): 27 passed; failed: rebuilt; open: slack, electrical, record; not applicable: frozen, antenna, faults
+
+Every figure of the slack, electrical and record checks equals P23-S's:
+setup -285.45 ps at SS and -82.944 ps at TT on
+``u_input_stage.port_data[251]_reg/QN`` to
+``g_tile[7].u_tile/sample_data[27]``, +47.4 ps at FF; hold +31.4 ps at SS,
++17.4 ps at TT and +2.4 ps at FF; 231, 159 and 125 pins over the slew
+limit at SS, TT and FF (worst ``_16834_/A2``, 1.117 ns at SS) in both
+modes, and 8 pins over the capacitance limit at every corner (worst
+``u_exchange.middle[820]_reg/QN``, 56.85 fF at SS); cell area 5,846.4
+um2, 1,383,672 um of wire, IR drop 1.56%, no DRC violation in the deck's
+windows. The twelve failing electrical items are slew and capacitance in
+each mode and corner. The check ``rebuilt`` compares ``views/`` (release
+1.0.1's views of P15) with the hand-off just built: the LEF is equal and
+the Liberty views of both corners differ, since the ring and the layout
+changed. P23-S passed ``rebuilt``; why it passed there was not
+established.
+
+Commit 1b06d3f lists each failing item in ``tb/pending`` with its figure,
+the two Liberty views among them: ``views/`` keeps the signed-off views of
+P15 until a top with the current ring is signed off.
+
+The own checks on P23-R (``make`` on its final databases and P23-RS's
+reports, 4 to 6 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``four-state``
+     - pass on the RTL and the synthesized netlist: ``out_valid``, ``ring_out``, ``scan_out`` and ``scan_cfg_out`` known for 64 ``cfg_clk`` cycles after reset
+   * - ``scan-shift``
+     - pass on both levels at stage final (17 chains at the top)
+   * - ``targets``
+     - 14 of 14 pass: IR drop 1.66% (VDD) and 1.70% (VSS) summed with the tile, largest register fanout 17 at the top, SLVT 3.5% of the top's cells, latency 19 in the gate simulations
+   * - ``flat-timing``
+     - fails setup in func at SS: -389.3 ps on ``u_input_stage.port_data[251]_reg`` to ``g_tile[7].u_tile/u_coarse.sample_q[27]_reg`` (-167.8 and -11.1 ps on the next two endpoints); func at FF +19.1 ps, shift at SS +385.0 ps; hold +22.2 ps at SS and +1.9 ps at FF; core_clk insertion 569.0 ps at SS (limit 595), spread 59.6 ps over both levels (limit 100)
+
+``make signoff`` judged the own checks only by their exit status until
+commit 1b06d3f, so this miss would have failed it too. It is now judged
+against ``own:CHECK:ITEM`` rows of ``tb/pending`` by
+``scripts/own_pending.py``, and the flat-timing miss has its row.
+
+**P23-RS2**, the same sign-off run on P23-R with ``tb/pending`` of commit
+1b06d3f (8 jobs, 53 min; verdict lines in ``p23r_signoff.txt``)::
+
+    SIGNOFF OPEN fbf_top (not signed off): 27 passed; open: slack, electrical, rebuilt, record; not applicable: frozen, antenna, faults
+
 Open
 ----
 
-* The top is not signed off with the changed ring. P23-S failed slack
-  (-285.5 ps at SS on 2 endpoints) and electrical (231 pins over slew, 8
-  over capacitance at SS); hold, DRC on 370 windows, LVS, IR drop and the
-  clocks passed. Those items and their figures are the open rows of
-  ``tb/pending``. P31 is described above. The flat timing, the own checks and new views for the
-  changed ring are still to come, and ``views/`` holds release 1.0.1's
-  views (P15, ring of before the change).
+* The top is not signed off with the changed ring. P23-R, main's default
+  top, misses setup (-285.5 ps at SS on 2 endpoints in sign-off, -389.3 ps
+  in flat timing) and the slew and capacitance limits (231 and 8 pins at
+  SS); hold, DRC on the deck's windows, LVS, IR drop and the clocks passed.
+  Those items and their figures are the open rows of ``tb/pending``, as
+  are the Liberty views: ``views/`` holds release 1.0.1's views (P15, ring
+  of before the change).
 * The router's reports without a shape (three in P23's first round, 163
   in P24's third stage) are judged by sign-off's DRC only where its
   sampled windows reach them. The router's last report kept the same 430

@@ -619,6 +619,26 @@ and DRC are given only where the stage produces them.
      - 5 (router, round 1)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P23-R
+     - fbf_top
+     - P23 built again by main's default flow: P31's route stage (14 threads), the planned rounds, final, views and hand-off at 8 threads (files of commit 5057172); router 3 without a shape after round 1, 0 after round 2, as P23
+     -
+     -
+     -
+     - 261
+     - 0 (router, second round)
+     - 5,846.4 (sign-off)
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P23-RS
+     - fbf_top
+     - sign-off of P23-R with tb/pending of commit 9c69b32: ``SIGNOFF FAIL``, rebuilt (views/ Liberty against the hand-off); slack, electrical and record open with P23-S's figures; own checks: flat timing -389.3 ps setup at SS, the rest pass
+     - -285.5
+     - -398.7
+     - +2.4 (FF)
+     -
+     - pass
+     - 5,846.4
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

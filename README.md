@@ -33,14 +33,22 @@ configuration ring.
   released, and read the counts again 16 `cfg_clk` cycles after any reset.
 - Main's default top flow (`make top`) builds P23, release 1.0's flow
   through the detailed route and the planned flow's two routed rounds. Its
-  sign-off P23-S ended `SIGNOFF FAIL fbf_top (not signed off): 28 passed;
-  failed: slack, electrical`: setup -285.5 ps at SS on 2 endpoints, 231 pins
-  over the slew limit and 8 over the capacitance limit at SS, and the
-  record's figures are P15's. These items are listed as open in
-  `tb/pending` with their figures; P23-S printed three of its twelve
-  failing electrical items, so that row covers the whole check. No
-  sign-off run has read the list yet, and the own checks were not run on
-  P23.
+  rebuild P23-R (files of commit 5057172) gave the same figures as P23. Its
+  sign-off P23-RS ended `SIGNOFF FAIL fbf_top (not signed off): 27 passed;
+  failed: rebuilt; open: slack, electrical, record`: setup -285.5 ps at SS
+  and -82.9 ps at TT on the port register to tile path; 231, 159 and 125
+  pins over the slew limit at SS, TT and FF and 8 over the capacitance
+  limit at each corner, in both modes; the record's figures are P15's; and
+  `views/` holds P15's Liberty views, which differ from P23-R's hand-off.
+  Hold (+2.4 ps at FF), DRC, LVS, IR drop (1.56%) and the clocks passed.
+  Of the own checks, flat timing fails setup at SS (-389.3 ps on the same
+  path); four-state, scan shift and targets pass. Every one of these
+  misses is a row of `tb/pending` with its figure; `make signoff` judges
+  the own checks against their `own:` rows (`scripts/own_pending.py`).
+  A second sign-off run of P23-R with that list (P23-RS2, files of commit
+  1b06d3f) ended `SIGNOFF OPEN fbf_top (not signed off): 27 passed; open:
+  slack, electrical, rebuilt, record`, and the own checks' judge ended
+  `OWN CHECKS OPEN: 2 failed items`.
 - P31 (`make top TOP_ROUNDS=size`, commits 4d9d2e4 and 967490f) is P23's
   routes with rounds that size up the drivers over the slew limit on the
   extraction before the resizer's repairs and leave the changed nets'
@@ -154,11 +162,12 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
     make handoff views   # hand-off views of both levels, and the committed copies in views/
     make readback        # views/ read back as chip integration would
     make own-checks      # flat timing, scan shift, four-state and targets, each with its bad-input run
-    make signoff         # every level from a clean checkout to GDS, sign-off and own checks
+    make signoff         # every level from a clean checkout to GDS, sign-off and own checks (judged against tb/pending)
 
 `make top` ends with the planned flow's two routed rounds after release
 1.0's placement, tree and routes (P23's recipe, with `THREADS=10` through
-the detailed route and 12 for the rounds). `TOP_ROUNDS=size` takes P31's
+the detailed route and 12 for the rounds; P23-R, at 14 and 8, gave the
+same figures). `TOP_ROUNDS=size` takes P31's
 rounds instead. `TOP_FIX=1` adds the third and fourth routed stages of P28, and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
 planned flow of `doc/plan.rst` from synthesis in a folder of its own.
 `make stage-timing STAGE=NAME` reports one stage's timing and electrical
@@ -173,6 +182,8 @@ It runs the model's self-check, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels, the tile through global
 placement with the floorplan and constraint checks, `signoff run --early`
 on the placed tile and the synthesized top, and the read-back of the
-committed views with its bad inputs and the clock tree path case. On a
-clean clone of commit a49aae2 it took about 12 minutes on 7 cores (CPUs 8
-to 14) and gave `ci: 8 passed, 0 failed`.
+committed views with its bad inputs and the clock tree path case, and the
+own checks' judge (`scripts/own_pending.py`) on its bad inputs. It expands
+the platform's Liberty once before the jobs that read it. On a clean clone
+of commit CI_COMMIT it took CI_MINUTES minutes on 7 cores (CPUs 8 to 14)
+and gave `CI_RESULT`.
