@@ -58,6 +58,9 @@ configuration ring.
   spacings against the supply via column of the vertical channel at a
   channel crossing through four attempts, so P31 has no routed round and
   no measured timing (`runs/ring_handshakes.rst`, section Top, run P31).
+  Two probes with an M3 obstruction over that column left 205 and 316
+  violations, nearly all between signal nets: the crossing lacks M3
+  tracks for its nets.
 - Of the layouts with the current RTL, P28 (`make TOP_FIX=1`, files of
   commit 959a2a3, built again as P28-R) reached setup +57.6 ps at SS, hold
   -1.5 ps at FF on one scan endpoint and 173 pins over the slew limit at SS
@@ -69,7 +72,8 @@ configuration ring.
   2869350), and its rebuilds P8-R (files of commit 1cab490), P8-R2 (files
   of commit 0299891) and P8-R3 (files of commit 1f149ec) each gave
   `SIGNOFF PASS fbf_tile: 29 passed` with views equal to the committed
-  ones.
+  ones. P8-R3's sign-off run again with `tb/pending` of commit 1b06d3f
+  gave `SIGNOFF PASS fbf_tile: 29 passed` too.
 - With the current RTL, `signoff run --only lock,design,bench,coverage,mutants`
   passes on the top (100% lines and branches, mutants 30 of 30 and 18 of
   20). The `reset_core` and `reset_cfg` runs of the testbench fail on the
@@ -185,5 +189,5 @@ on the placed tile and the synthesized top, and the read-back of the
 committed views with its bad inputs and the clock tree path case, and the
 own checks' judge (`scripts/own_pending.py`) on its bad inputs. It expands
 the platform's Liberty once before the jobs that read it. On a clean clone
-of commit CI_COMMIT it took CI_MINUTES minutes on 7 cores (CPUs 8 to 14)
-and gave `CI_RESULT`.
+of commit 7bf6325 it took about 15 minutes on 8 cores (CPUs 0 to 7) with
+an empty HOME and gave `ci: 10 passed, 0 failed`.
