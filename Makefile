@@ -127,7 +127,7 @@ TOP_ECO ?= plan
 ifeq ($(TOP_FLOW),1.1)
 override TOP_ECO := plan
 endif
-TOP_ECO_ENV := $(if $(filter plan,$(TOP_ECO)),TOP_ECO=plan) $(if $(filter 1,$(TOP_FIX)),TOP_FIX=1)
+TOP_ECO_ENV := $(if $(filter plan,$(TOP_ECO)),TOP_ECO=plan) $(if $(filter 1 2,$(TOP_FIX)),TOP_FIX=$(TOP_FIX))
 TOP_BUILD ?= $(BUILD)
 TOP := $(TOP_BUILD)/fbf_top
 TOP_RTL ?= $(call rtl_files,fbf_top)
@@ -242,8 +242,8 @@ $(TOP)/eco5.spef: $(TOP)/eco5.odb $(TOP_COMMON) flow/lib/route_extract.tcl
 # Trials run by hand and recorded in runs/ring_handshakes.rst (Top, runs P25 to P29), none of them signed off:
 # route_eco_guided.tcl (guide boxes instead of a global route), route_again_global.tcl with ECO_REBUFFER_WIRE_UM (long
 # nets buffered again, then all routed again) or with ECO_SPLIT_SLOW=1 (nets over the slew limit split, then all
-# routed again). The fifth stage (eco5.spef) is built on request and not yet taken by the final stage.
-TOP_LAST_ECO := $(if $(filter 1,$(TOP_FIX)),eco4,eco2)
+# routed again). TOP_FIX=2 takes the fifth stage (eco5) into the final stage: P28's recipe, then the sizing round.
+TOP_LAST_ECO := $(if $(filter 2,$(TOP_FIX)),eco5,$(if $(filter 1,$(TOP_FIX)),eco4,eco2))
 else
 $(TOP)/eco.odb: $(TOP)/route.odb $(TOP)/route.spef $(TOP_COMMON) flow/lib/route_eco.tcl flow/lib/eco_procs.tcl $(TOP_SDC)
 	$(TOP_ENV) $(OPENROAD) flow/lib/route_eco.tcl 2>&1 | tee $(TOP)/logs/9_eco.log

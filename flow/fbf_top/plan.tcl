@@ -45,7 +45,9 @@ set global_route_repair_timing 0
 # tile flip-flops and both repair slew, capacitance, hold and setup. With TOP_FIX=1 a third stage
 # (route_eco_fix.tcl) marks the detoured nets, splits long nets that the rounds left over the slew limit and repairs,
 # and the fourth (route_again_global.tcl, then route_eco2_route.tcl) routes every signal net but the clock's again.
-set final_stage [expr {[info exists ::env(TOP_FIX)] && $::env(TOP_FIX) eq "1" ? "eco4" : "eco2"}]
+# TOP_FIX=2 adds the fifth, a routed round by sizing on the fourth's extraction (route_eco_size.tcl).
+set top_fix [expr {[info exists ::env(TOP_FIX)] ? $::env(TOP_FIX) : ""}]
+set final_stage [dict get {{} eco2 1 eco4 2 eco5} $top_fix]
 # Hold repair may add buffers up to this share of the instances. Centring moves the top's segments to the middle of
 # the tile flip-flops, so paths from the tiles into the top's registers lose hold: on release 1.0's placement and
 # routes with the changed ring, the first round found 1,079 endpoints below the margin at FF (worst -19.0 ps) and
