@@ -895,6 +895,68 @@ against ``own:CHECK:ITEM`` rows of ``tb/pending`` by
 
     SIGNOFF OPEN fbf_top (not signed off): 27 passed; open: slack, electrical, rebuilt, record; not applicable: frozen, antenna, faults
 
+Top, run P32
+------------
+
+The build folder was empty again, so both levels were built from clean
+folders. The tile (8 threads, files of commit 4314ef3, 19 min) gave views
+equal to the committed ones, and ``signoff run signoff/fbf_tile.toml -j 4``
+on it ended ``SIGNOFF PASS fbf_tile: 29 passed`` with setup +21.7 ps at SS
+and hold +4.9 ps at FF (P8-R4).
+
+P32 is P28's recipe with P30's sizing round on it, built from synthesis in
+one make call (``make build/flow/fbf_top/eco5.spef TOP_FIX=1``, 14 threads,
+files of commit 4314ef3; ``flow/fbf_top/plan.tcl`` took commit 28ddfe0's
+change while the stages ran, and that change, the final stage's choice, is
+read by no earlier stage), then ``make top
+build/handoff/fbf_top/.written TOP_FIX=2`` (12 threads) for the final
+stage, GDS, views and hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P32 stage
+     - result
+     - wall clock
+   * - scan, floorplan, placement and tree (synthesis ran beside the tile)
+     - as P21
+     - 7 min
+   * - global route (one thread for most of it)
+     - 1,484,916 um, as P21
+     - 74 min
+   * - detailed route and extraction
+     - clean
+     - 24 min
+   * - rounds 1 and 2 (``route_eco_plan.tcl``)
+     - round 1: 3 violations without a shape after its route, as P23; round 2: 0
+     - 91 min
+   * - third stage's repairs and fourth stage (``TOP_FIX=1``)
+     - the fourth stage's detailed route went from 21,683 violations to 0 in 13 passes (P28-R: 0 in 8)
+     - 62 min
+   * - fifth stage (``route_eco_size.tcl``), repairs
+     - 174 pins over the slew limit at SS before (P28's count); 101 drivers sized up, 3 without a stronger cell; ``repair_design`` 88 buffers in 164 nets; 177 hold buffers for 171 endpoints; 773 changed nets and 5,450 beside new or resized cells routed again, 42 made again; 21 pins over the slew limit at SS on the global route's estimate
+     - 2 min
+   * - fifth stage, detailed route
+     - 21,840 violations after the first pass, 10 after the eighth, 1 after the 29th; the one left is an M2 spacing against tile 6 (net ``net6438``) without a shape in the database, so the stage was saved
+     - 42 min
+   * - final, GDS, views, hand-off
+     -
+     - 10 min
+
+The flow's own timing on the fifth stage's extraction (``make stage-timing
+STAGE=eco5 TOP_FIX=2``, 3 threads)::
+
+    eco5 TIMING SS: setup worst 54.9 ps, hold worst 30.7 ps, 24 pins over the slew or capacitance limit
+    eco5 TIMING TT: setup worst 188.1 ps, hold worst 15.6 ps, 19 pins over the slew or capacitance limit
+    eco5 TIMING FF: setup worst 264.7 ps, hold worst 0.5 ps, 17 pins over the slew or capacitance limit
+
+Against P28 the sizing round took the pins over the limits from 174 to 24
+at SS and the worst hold at FF from -1.5 to +0.5 ps, and kept setup within
+3 ps. All 24 at SS are slew misses (worst ``place16070/A``, 419.6 ps
+against 320 ps), on inputs of repair buffers and of the split chains'
+buffers (``place*``, ``fanout*``, ``wire6351``) and on six logic inputs; no
+pin is over the capacitance limit at SS.
+
 Open
 ----
 
@@ -920,12 +982,12 @@ Open
   the pad column made that crossing worse (section Top, run P31): fewer
   nets through the crossing, or more tracks there, are still to be found.
   Via stacks whose M3 pads stand on the M3 tracks were not tried.
-* P28 is the best top with the changed ring that has been measured (setup
-  met at every corner in the flow's own timing, hold -1.5 ps at FF, 174 pins
-  over the slew limit at SS), and it was not signed off. P30's routed
-  round on it read 9 pins over the slew limit at SS on the global route,
-  and its detailed route was stopped at 33 violations; it is to be run to
-  its end and extracted.
+* P32 (``TOP_FIX=2``: P28, then the sizing round of P30) is the best top
+  with the changed ring that has been measured: setup met at every corner
+  and hold +0.5 ps at FF in the flow's own timing, and 24, 19 and 17 pins
+  over the slew limit at SS, TT and FF. Another sizing round on its
+  extraction, or the fifth stage's buffers placed where the split chains'
+  wires do not detour, is still to be tried against those 24 pins.
 * Every global-route estimate above read hold near -19 ps at SS where the
   extractions read +24 to +28 ps; the estimate was not used for hold.
 * The third routed stage (commit 6e966aa) failed on P24: its global route

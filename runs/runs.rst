@@ -639,6 +639,26 @@ and DRC are given only where the stage produces them.
      - pass
      - 5,846.4
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P8-R4
+     - fbf_tile
+     - P8 built again from a clean folder (8 threads, files of 4314ef3), views equal to the committed ones; sign-off SIGNOFF PASS, 29 passed
+     - +21.7
+     -
+     - +4.9 (FF)
+     -
+     - pass
+     - 4,331.5
+     - `ring handshakes <ring_handshakes.rst>`_
+   * - P32
+     - fbf_top
+     - TOP_FIX=2 from a clean folder (14 threads through the fifth stage, 12 after): P28's recipe, then route_eco_size.tcl (101 drivers sized up, 88 buffers, 177 hold buffers); the flow's own timing on the fifth stage's extraction: setup met at every corner, hold +0.5 ps at FF, 24/19/17 pins over slew at SS/TT/FF
+     - +54.9
+     -
+     - +0.5 (FF)
+     -
+     - 1 without a shape (router)
+     -
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

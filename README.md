@@ -31,53 +31,32 @@ configuration ring.
 
   A host using P15 should write the setting only while both resets are
   released, and read the counts again 16 `cfg_clk` cycles after any reset.
-- Main's default top flow (`make top`) builds P23, release 1.0's flow
-  through the detailed route and the planned flow's two routed rounds. Its
-  rebuild P23-R (files of commit 5057172) gave the same figures as P23. Its
-  sign-off P23-RS ended `SIGNOFF FAIL fbf_top (not signed off): 27 passed;
-  failed: rebuilt; open: slack, electrical, record`: setup -285.5 ps at SS
-  and -82.9 ps at TT on the port register to tile path; 231, 159 and 125
-  pins over the slew limit at SS, TT and FF and 8 over the capacitance
-  limit at each corner, in both modes; the record's figures are P15's; and
-  `views/` holds P15's Liberty views, which differ from P23-R's hand-off.
-  Hold (+2.4 ps at FF), DRC, LVS, IR drop (1.56%) and the clocks passed.
-  Of the own checks, flat timing fails setup at SS (-389.3 ps on the same
-  path); four-state, scan shift and targets pass. Every one of these
-  misses is a row of `tb/pending` with its figure; `make signoff` judges
-  the own checks against their `own:` rows (`scripts/own_pending.py`).
-  A second sign-off run of P23-R with that list (P23-RS2, files of commit
-  1b06d3f) ended `SIGNOFF OPEN fbf_top (not signed off): 27 passed; open:
-  slack, electrical, rebuilt, record`, and the own checks' judge ended
-  `OWN CHECKS OPEN: 2 failed items`.
-- P31 (`make top TOP_ROUNDS=size`, commits 4d9d2e4 and 967490f) is P23's
-  routes with rounds that size up the drivers over the slew limit on the
-  extraction before the resizer's repairs and leave the changed nets'
-  wires to the incremental global route. Its first round read 929 pins
-  over the slew or capacitance limit at SS on the route stage's extraction
-  and 4 on its global route's estimate, but its detailed route kept M3
-  spacings against the supply via column of the vertical channel at a
-  channel crossing through four attempts, so P31 has no routed round and
-  no measured timing (`runs/ring_handshakes.rst`, section Top, run P31).
-  Two probes with an M3 obstruction over that column left 205 and 316
-  violations, nearly all between signal nets: the crossing lacks M3
-  tracks for its nets.
-- Of the layouts with the current RTL, P28 (`make TOP_FIX=1`, files of
-  commit 959a2a3, built again as P28-R) reached setup +57.6 ps at SS, hold
-  -1.5 ps at FF on one scan endpoint and 173 pins over the slew limit at SS
-  in sign-off's slack, electrical and clocks groups (P28-S, `--only`, so no
-  verdict). P30, a routed sizing round on P28 (`make
-  build/flow/fbf_top/eco5.spef TOP_FIX=1`), was stopped in its detailed
-  route and has no measured timing.
+- `make top` and `make signoff` build P23's recipe. Its sign-off (run
+  P23-RS2 on P23-R, files of commit 1b06d3f) ended `SIGNOFF OPEN fbf_top
+  (not signed off): 27 passed; open: slack, electrical, rebuilt, record`:
+  setup -285.5 ps at SS and -82.9 ps at TT on the port register to tile
+  path, 231, 159 and 125 pins over the slew limit at SS, TT and FF and 8
+  over the capacitance limit at each corner, in both modes; hold (+2.4 ps
+  at FF), DRC, LVS, IR drop (1.56%) and the clocks pass. Of the own checks,
+  flat timing misses setup at SS (-389.3 ps on the same path); four-state,
+  scan shift and targets pass. Each miss is a row of `tb/pending` with its
+  figure, and `make signoff` judges the own checks against their `own:`
+  rows (`scripts/own_pending.py`).
+- The best measured top with the current RTL is P32 (`make top
+  TOP_FIX=2`, files of commit 28ddfe0): P28's recipe, then a routed
+  sizing round. In the flow's own timing on its extraction, setup is met
+  at every corner (+54.9 ps at SS), hold is +0.5 ps at FF, and 24, 19 and
+  17 pins are over the slew limit at SS, TT and FF (worst 419.6 ps against
+  320 ps). Its sign-off run is not recorded here.
 - The tile does not hold the ring. It is signed off on P8 (files of commit
-  2869350), and its rebuilds P8-R (files of commit 1cab490), P8-R2 (files
-  of commit 0299891) and P8-R3 (files of commit 1f149ec) each gave
-  `SIGNOFF PASS fbf_tile: 29 passed` with views equal to the committed
-  ones. P8-R3's sign-off run again with `tb/pending` of commit 1b06d3f
-  gave `SIGNOFF PASS fbf_tile: 29 passed` too.
+  2869350); its latest rebuild, P8-R4 (files of commit 4314ef3), gave views
+  equal to the committed ones and `SIGNOFF PASS fbf_tile: 29 passed`.
 - With the current RTL, `signoff run --only lock,design,bench,coverage,mutants`
   passes on the top (100% lines and branches, mutants 30 of 30 and 18 of
   20). The `reset_core` and `reset_cfg` runs of the testbench fail on the
   RTL of before commit 2a7dde9 and pass on the current RTL.
+- The layout runs with the changed ring (P19 to P32) and what each gave are
+  in `runs/ring_handshakes.rst` and the run table `runs/runs.rst`.
 
 The table gives the handed-off layouts, the tile of P8 and the top of P15,
 whose ring is the one of before commit 2a7dde9. Release 1.0's sign-off runs
@@ -172,7 +151,8 @@ sign-off command installed on the build machine. Only `SIGNOFF PASS` from
 1.0's placement, tree and routes (P23's recipe, with `THREADS=10` through
 the detailed route and 12 for the rounds; P23-R, at 14 and 8, gave the
 same figures). `TOP_ROUNDS=size` takes P31's
-rounds instead. `TOP_FIX=1` adds the third and fourth routed stages of P28, and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
+rounds instead. `TOP_FIX=1` adds the third and fourth routed stages of P28, `TOP_FIX=2`
+those and the fifth, a routed sizing round (P32), and `TOP_FLOW=1.1 TOP_BUILD=DIR` builds the
 planned flow of `doc/plan.rst` from synthesis in a folder of its own.
 `make stage-timing STAGE=NAME` reports one stage's timing and electrical
 checks from its extraction. `build/` holds every result and is never
