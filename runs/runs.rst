@@ -659,6 +659,16 @@ and DRC are given only where the stage produces them.
      - 1 without a shape (router)
      -
      - `ring handshakes <ring_handshakes.rst>`_
+   * - P32-S
+     - fbf_top
+     - sign-off of P32 with tb/pending of commit 1b06d3f (rows of P23-R): ``SIGNOFF FAIL``; slew 24/19/17 pins over at SS/TT/FF in both modes; setup and capacitance met (their P23-R rows stale); DRC, LVS, IR, clocks pass; own checks not run
+     - +54.5
+     -
+     - +0.5
+     -
+     - pass
+     - 5,900.1
+     - `ring handshakes <ring_handshakes.rst>`_
 
 The top's cell area counts its own standard cells and not the tiles.
 

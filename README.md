@@ -47,7 +47,10 @@ configuration ring.
   sizing round. In the flow's own timing on its extraction, setup is met
   at every corner (+54.9 ps at SS), hold is +0.5 ps at FF, and 24, 19 and
   17 pins are over the slew limit at SS, TT and FF (worst 419.6 ps against
-  320 ps). Its sign-off run is not recorded here.
+  320 ps). Its sign-off run P32-S ended `SIGNOFF FAIL fbf_top (not signed
+  off)`: setup (+54.5 ps at SS), hold (+0.5 ps), capacitance, DRC, LVS,
+  IR drop and the clocks pass, and the slew limit fails at 24, 19 and 17
+  pins (`runs/p32_signoff.txt`). The own checks were not run on it.
 - The tile does not hold the ring. It is signed off on P8 (files of commit
   2869350); its latest rebuild, P8-R4 (files of commit 4314ef3), gave views
   equal to the committed ones and `SIGNOFF PASS fbf_tile: 29 passed`.
